@@ -1,0 +1,507 @@
+=========================
+Grayling-FDTD block plan
+=========================
+
+Grayling-FDTD advances a 2-D acoustic slice by eight leapfrog time steps in one pass.
+The slice streams in from the fabric bridge in raster order, runs through a chain of eight identical stencil tiles, each one time step behind the one before, and streams back out.
+Points flagged as receivers also leave a 64-bit trace record at every step.
+The block is built in ASAP7 and closed at 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV, with hold closed at FF as well.
+
+This document is the specification of the block.
+The ports, beat formats and what is seen at the ports are in the interface specification (doc/interface.rst).
+
+Structure
+=========
+
+The block has two levels.
+The tile, ``fdtd_tile``, is a hardened partition and is placed eight times (``u_tile_0`` to ``u_tile_7``).
+The top, ``fdtd_top``, holds everything else: the input registers and the configuration decoder at the west end, one feeder with its line buffer for each tile, the trace record link and queue, and the output packer at the east end.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``ingest``
+     - top
+     - input registers, splits each 256-bit beat into two column pairs, holds a frame or a configuration beat until the chain is empty
+   * - ``cfg_decode``
+     - top
+     - turns configuration beats into writes on the configuration bus
+   * - ``feeder`` (x8)
+     - top
+     - line buffer of one tile, builds the window column pair that the tile needs and writes the stored rows back shifted by one row
+   * - ``trace_merge`` (x8)
+     - top
+     - merges one tile's records into the record link that runs from slot to slot
+   * - ``trace_queue``
+     - top
+     - 64-record queue in the 64x64 register file macro, drives the trace stream
+   * - ``egress``
+     - top
+     - packs the last tile's two points a cycle into 192-bit output beats, counts the frame
+   * - ``reset_pipe``
+     - top
+     - synchronous reset pipeline, two stages for each slot
+   * - ``window_rf``
+     - tile
+     - 30 x 24-bit window register file, two write ports, fourteen read ports, circular addressing
+   * - ``lane`` (x2)
+     - tile
+     - the update of one point each cycle
+   * - ``damping``
+     - tile
+     - 32-entry profile table, the x and y factors and their product
+   * - ``tile_ctrl``
+     - tile
+     - handshakes, position counters, edge masks, stall enable, trace records
+
+``LANES`` in the package ``fdtd_pkg`` is 2.
+The line-buffer word, the bank layout and the window are all built around a column pair, so the value is fixed by the layout rather than being a free parameter.
+One lane would need 1,048,576 cycles for a 1,024 x 1,024 slice before the fill, about twice the throughput limit, and three lanes need more line-buffer bandwidth than the 33 macros give.
+
+Numbers and the update
+======================
+
+Each point carries three values.
+
+.. list-table:: Point data
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Format
+   * - pressure ``p``
+     - 24
+     - two's complement Q4.20
+   * - older pressure ``p_old``
+     - 24
+     - two's complement Q4.20
+   * - model word
+     - 16
+     - bits 13..0 ``c``, bit 14 source flag, bit 15 receiver flag
+
+``c`` is an unsigned Q0.14 fraction with the 1/12 of the fourth-order stencil folded in.
+The damping ``d`` is unsigned Q1.11.
+The source sample ``s`` is Q4.20 and is set for each tile by configuration.
+
+For the point at column ``x`` and row ``y`` the tile computes::
+
+    new = d * (2*p - p_old + c*(16*S1 - S2 - 60*p) + s)
+
+``S1`` is the sum of the four nearest points (``x-1``, ``x+1``, ``y-1``, ``y+1``) and ``S2`` the sum of the four next-nearest points (``x-2``, ``x+2``, ``y-2``, ``y+2``).
+Any point outside the slice reads as zero.
+``s`` is added only where the point's source flag is set.
+
+Every step below is exact except the three narrowings, which round half to even and then saturate.
+Rounding ``v`` by ``k`` bits takes ``q = floor(v / 2^k)`` and the remainder ``r = v - q * 2^k``.
+The result is ``q + 1`` when ``r > 2^(k-1)``, ``q + (q mod 2)`` when ``r = 2^(k-1)``, and ``q`` otherwise.
+
+.. list-table:: Intermediate values
+   :header-rows: 1
+
+   * - Name
+     - Definition
+     - Width
+   * - ``S1``, ``S2``
+     - sum of four 24-bit points
+     - 26 signed
+   * - ``L``
+     - ``16*S1 - S2 - 60*p``
+     - 31 signed
+   * - ``P``
+     - ``L * c``
+     - 45 signed
+   * - ``M``
+     - ``P`` rounded by 14 bits
+     - 31 signed
+   * - ``B``
+     - ``2*p - p_old + s`` (``s`` only at a source point)
+     - 26 signed
+   * - ``U``
+     - ``M + B``
+     - 32 signed
+   * - ``D``
+     - ``U * d``
+     - 44 signed
+   * - ``new``
+     - ``D`` rounded by 11 bits, saturated to 24 bits
+     - 24 signed
+
+``|L|`` is at most ``2^30 - 64`` (in units of ``2^-20``), so ``M`` always fits 31 bits and its saturation never acts.
+It is kept in the model and the RTL all the same, as a bound check.
+The final narrowing saturates to the range ``-2^23`` to ``2^23 - 1``.
+
+Damping
+-------
+
+Each tile keeps a 32-entry profile table of 12-bit Q1.11 factors.
+For a point at ``(x, y)`` in a slice of ``W`` by ``H`` points, the distances to the nearest edge are ``ex = min(x, W-1-x)`` and ``ey = min(y, H-1-y)``.
+Entries past 31 use entry 31, so ``dx = T[min(ex, 31)]`` and ``dy = T[min(ey, 31)]``.
+The product ``dx * dy`` (24 bits, Q2.22) is rounded by 11 bits and saturated to 12 bits unsigned (at most 4,095), which gives ``d``.
+A profile of 2,048 in every entry gives ``d = 1.0`` everywhere.
+
+Worked example
+--------------
+
+Take ``p = 1.0`` (0x100000) at the centre with every neighbour zero, ``p_old = 0``, ``c = 0.5`` (8,192) and ``d = 1.0``.
+Then ``L = -60 * 2^20``, ``P = L * 8192``, ``M = -30 * 2^20``, ``B = 2^21`` and ``U = -28 * 2^20``.
+``D = U * 2048`` and ``new`` rounds to ``-28 * 2^20``, which saturates to ``-2^23`` (-8.0).
+
+Dataflow
+========
+
+A point's slice is ``W`` columns by ``H`` rows, sent row by row from ``y = 0``, with ``x`` rising along the row.
+The tiles work on column pairs: pair ``j`` holds columns ``2j`` and ``2j+1``.
+Each tile takes one pair a cycle and updates both of its points, one in each lane.
+
+Slice size
+----------
+
+``W`` is a multiple of 4 from 8 to 1,024.
+``H`` runs from 1 to 1,024.
+The upper bounds come from the line buffer (256 words a bank, two banks, two columns a word) and from the 10-bit ``x`` and ``y`` of the trace record.
+The lower bound on ``W`` comes from the bank hazard below.
+A size outside these ranges is not supported and its outcome is not specified.
+
+Line buffer
+-----------
+
+Each feeder keeps, for every column pair, the four rows of ``p`` above the incoming row, and ``p_old`` and the model word of the two rows above it.
+That is 352 bits a column pair, held in one ``fakeram7_256x256`` and one ``fakeram_256x128`` (384 bits).
+Pairs alternate between two banks: pair ``j`` lives in bank ``j mod 2`` at address ``j div 2``.
+
+.. list-table:: Line-buffer word for pair ``j`` while row ``r`` arrives
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Content
+   * - 256x256
+     - 47..0
+     - ``p`` of row ``r-4`` (even column in 23..0, odd column in 47..24)
+   * - 256x256
+     - 95..48
+     - ``p`` of row ``r-3``
+   * - 256x256
+     - 143..96
+     - ``p`` of row ``r-2``
+   * - 256x256
+     - 191..144
+     - ``p`` of row ``r-1``
+   * - 256x256
+     - 223..192
+     - model word of row ``r-2`` (even in 207..192, odd in 223..208)
+   * - 256x256
+     - 255..224
+     - model word of row ``r-1``
+   * - 256x128
+     - 47..0
+     - ``p_old`` of row ``r-2``
+   * - 256x128
+     - 95..48
+     - ``p_old`` of row ``r-1``
+   * - 256x128
+     - 127..96
+     - unused, written as zero
+
+When pair ``j`` of row ``r`` arrives, the feeder reads the word, sends the tile the window column pair for centre row ``y = r - 2`` (rows ``r-4`` to ``r`` of ``p``, and ``p_old`` and the model of row ``r-2``), and writes the word back shifted by one row, with row ``r`` in the newest place.
+
+Each bank alternates read and write cycles.
+A read at cycle ``t`` is written back at ``t + 3``, and a bank takes a read only in a cycle with no write-back on it.
+Without stalls, even pairs are read in even cycles and written in odd ones, and the odd bank the other way round.
+``W / 2`` is even, so the phase carries over from one row to the next, and rows follow each other with no turnover cycle.
+The same word is read again ``W / 2`` pairs later, which must come after its write-back, so ``W / 2 >= 4`` and ``W >= 8``.
+
+Reads and write-backs follow these rules under stalls too.
+The macro's read data is registered in the cycle after every read, and a write-back is never held back.
+A stall only delays the next read, and the feeder issues a read only when the tile's input buffer and the feeder's own output buffer can take the pair that it makes.
+
+The first two input rows of a frame (``r = 0`` and ``1``) have a centre row above the slice, so the feeder stores them and sends nothing to its tile.
+After the last input row, the feeder adds two rows of zero points (``r = H`` and ``H + 1``) on its own, so the tile gets a window for every row from 0 to ``H - 1``.
+The line buffer is never cleared, because the tile masks rows outside the slice.
+
+Window register file
+--------------------
+
+The window holds five rows by six columns of ``p``: three column-pair slots of ten entries each.
+The incoming pair is written over the oldest slot, so nothing shifts, and a pointer names the slot of the centre pair.
+Its two write ports write the even and the odd column of the incoming pair, five rows each, in one cycle.
+
+The tile computes the centre pair ``j`` in the cycle in which pair ``j + 1`` is written.
+The stencil of two points reads fourteen distinct values: columns ``2j-2`` to ``2j+3`` of the centre row, and columns ``2j`` and ``2j+1`` of the four other rows.
+The file therefore has fourteen read ports.
+Each port is a one-hot 6:1 AND-OR mux over its row's six entries.
+Its select is registered one cycle ahead from the write pointer and the edge masks, and an all-zero select reads zero, which is how points outside the slice read as zero.
+
+.. list-table:: Read ports
+   :header-rows: 1
+
+   * - Port
+     - Row
+     - Column
+     - Used by
+   * - 0 to 5
+     - ``y``
+     - ``2j-2`` to ``2j+3``
+     - both lanes (``S1``, ``S2``, centre ``p``)
+   * - 6, 7
+     - ``y-2``
+     - ``2j``, ``2j+1``
+     - lane 0, lane 1 (``S2``)
+   * - 8, 9
+     - ``y-1``
+     - ``2j``, ``2j+1``
+     - lane 0, lane 1 (``S1``)
+   * - 10, 11
+     - ``y+1``
+     - ``2j``, ``2j+1``
+     - lane 0, lane 1 (``S1``)
+   * - 12, 13
+     - ``y+2``
+     - ``2j``, ``2j+1``
+     - lane 0, lane 1 (``S2``)
+
+The last pair of a row is computed while the next row's first pair is written, since columns ``W`` and ``W+1`` are masked.
+The next row's first pair is computed with columns -2 and -1 masked, so rows follow with no gap.
+After the last pair of a frame, the tile takes one step of its own with no input, which computes the last pair.
+
+Edge masks are:
+
+* columns ``x-2``, ``x-1`` below 0 and ``x+1``, ``x+2`` from ``W`` up
+* rows ``y-2``, ``y-1`` below 0 and ``y+1``, ``y+2`` from ``H`` up
+
+Lane pipeline
+-------------
+
+Each lane is a pipeline of eleven stages behind the read ports, followed by the tile's output buffer.
+No stage holds more than one wide add or half of a multiplier.
+
+.. list-table:: Lane stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - read ports (6:1 mux) and the four pre-adds of opposite neighbours, 25 bits
+   * - 2
+     - ``S1`` and ``S2``; ``2*p - p_old``; ``60*p = 64*p - 4*p``
+   * - 3
+     - ``16*S1 - S2``; ``B`` (adds ``s`` at a source point)
+   * - 4
+     - ``L``
+   * - 5
+     - ``L`` times the low and the high seven bits of ``c``
+   * - 6
+     - ``P``, the sum of the two partial products
+   * - 7
+     - ``M``, rounded by 14 bits
+   * - 8
+     - ``U = M + B``
+   * - 9
+     - ``U`` times the low and the high six bits of ``d``
+   * - 10
+     - ``D``, the sum of the two partial products
+   * - 11
+     - ``new``, rounded by 11 bits and saturated
+
+The damping unit computes ``d`` for both points of the pair in four stages (distances, table reads, product, rounding) alongside stages 1 to 8.
+The centre ``p``, the model word and the position travel with the pair, because the output carries the replaced ``p`` and the model word on to the next tile.
+
+The pipeline stalls as a whole on one registered enable.
+That enable drives the clock gates of the data stages, and the stage valid bits sit on ungated flops with the synchronous reset.
+The slot's reset is ORed into every gate enable after the enable register, so a reset clocks a stalled pipeline.
+The enable is low when the output buffer or the trace buffer could overflow with what is in flight, so both buffers are sized for the pipeline depth plus the enable's one cycle of delay.
+
+Trace records
+-------------
+
+A point whose receiver flag is set leaves one record at every step, with the tile's new pressure.
+
+.. list-table:: Trace record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63..44
+     - step
+   * - 43..34
+     - ``y``
+   * - 33..24
+     - ``x``
+   * - 23..0
+     - new pressure
+
+The step of tile ``k`` is ``step_base + k + 1``, modulo ``2^20``, where ``step_base`` is the step of the input plane ``p``.
+A tile writes at most one record a cycle into its trace buffer, so a pair with two receivers takes two cycles there.
+Records leave each tile in raster order (``y``, then ``x``).
+Slot ``k``'s merge passes the record link from slot ``k - 1`` and its own tile's records, taking turns when both wait, so the order between tiles is not fixed.
+The link ends in the 64-record queue east of slot 7, which drives the trace stream.
+
+The link takes one record a cycle for the whole chain.
+The eight tiles together leave ``16 * rho`` records a cycle at a receiver density of ``rho`` records a point, so the throughput holds while at most one point in sixteen is a receiver, with local bursts absorbed by the buffers and the queue.
+Denser receivers, such as a whole row, stall the chain through the stall enables and lose no record.
+
+Flow control
+============
+
+Every link between units, and between the top and a tile, is a valid and ready stream.
+The receiver keeps a two-entry input buffer and drives ready from a register that is high when the buffer will have a free entry in the next cycle.
+A transfer happens at a rising edge where valid and ready are both high.
+No combinational path crosses a unit or the tile boundary.
+
+The configuration bus has no ready.
+It carries ``cfg_valid``, a 7-bit address and 24 bits of data, registered once in every slot, so it reaches slot ``k`` ``k + 1`` cycles after it leaves ``cfg_decode``.
+
+Frames and configuration
+========================
+
+A frame is the ``H * W / 4`` untagged input beats of one slice.
+The input beats of one frame may pause, but the fabric sends no configuration beat inside a frame.
+A configuration beat, or the first beat of the next frame, waits at ``ingest`` (``in_ready`` low) until ``egress`` has sent the previous frame's last output beat.
+Frames therefore never overlap in the chain, and every pass pays its own fill.
+After a configuration beat, data beats are held until ``cfg_decode`` has sent all of its writes and they have passed slot 7.
+
+Configuration beats are tagged (``in_tag`` high) and self-contained.
+Bits 255..254 give the beat's kind, and each kind writes its own registers.
+Several configuration beats may follow each other, in any order, and each takes effect for the next frame.
+
+.. list-table:: Configuration beats
+   :header-rows: 1
+
+   * - Kind
+     - Fields
+   * - 0
+     - ``W`` in bits 10..0, ``H`` in 26..16, ``step_base`` in 51..32
+   * - 1
+     - source sample of tile ``k`` in bits ``24k+23`` to ``24k``, ``k`` from 0 to 7
+   * - 2
+     - profile entries 0 to 15, entry ``i`` in bits ``12i+11`` to ``12i``
+   * - 3
+     - profile entries 16 to 31, entry ``16+i`` in bits ``12i+11`` to ``12i``
+
+Bits not listed are ignored.
+``W`` bits 1..0 are taken as zero.
+
+.. list-table:: Configuration bus addresses
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Seen by
+   * - 0x00 to 0x1F
+     - profile entry (data 11..0)
+     - tiles
+   * - 0x20
+     - ``W`` (data 10..0)
+     - feeders, tiles, ``egress``
+   * - 0x21
+     - ``H`` (data 10..0)
+     - feeders, tiles, ``egress``
+   * - 0x22
+     - ``step_base`` (data 19..0)
+     - slots
+   * - 0x28 + k
+     - source sample of tile ``k`` (data 23..0)
+     - slot ``k``
+
+The tiles are identical, so a slot turns the bus into the tile's own map before passing it on.
+Slot ``k`` writes ``step_base + k + 1`` to the tile's address 0x22 and its source sample to the tile's address 0x23, and passes 0x00 to 0x21 unchanged.
+
+After reset, ``W`` and ``H`` are 1,024, ``step_base`` is 0, every source sample is 0 and every profile entry is 2,048 (a factor of 1.0), so a frame can be sent without any configuration.
+
+Throughput
+==========
+
+A tile updates two points a cycle, so a 1,024-point row takes exactly 512 cycles.
+Each feeder adds two rows after its input's last row, so the last tile ends sixteen rows after the input.
+Eight steps on a 1,024 by 1,024 slice take about ``1,040 * 512 + 150 = 532,630`` cycles, against the limit of 535,000.
+The top's workload run measures ``row_cycles`` (steady cycles per output row) and ``fill_cycles`` (first input beat to first output beat), and the goal is ``1024 * row_cycles + fill_cycles <= 535,000``.
+
+The input stream needs one beat every two cycles, and the output stream sends one beat every two cycles.
+Each stream is sized for four points a beat, so it has twice the bandwidth needed and can catch up after a stall.
+
+Reset
+=====
+
+There is one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
+The reset is pipelined through ``reset_pipe``, so it reaches each part of the block a fixed number of cycles after ``rst_n``.
+
+.. list-table:: Reset stages
+   :header-rows: 1
+
+   * - Part
+     - Stages after ``rst_n``
+   * - ``ingest``, ``cfg_decode``, slot 0
+     - 2
+   * - slot ``k``
+     - ``2k + 2``
+   * - ``trace_queue``, ``egress``
+     - 18
+
+The minimum reset is 32 cycles: ``rst_n`` must be low at 32 consecutive rising edges.
+That covers the 18 stages to the east end plus the eleven gated lane stages and the feeder's three, each clocked at least once while its reset is active.
+A reset ends every frame and configuration in flight and restores the reset values of the configuration.
+
+``in_ready`` is low from the second rising edge that samples ``rst_n`` low.
+A beat transferred at either of the first two edges is accepted and then lost in the reset.
+After ``rst_n`` is first sampled high, ``in_ready`` stays low for 20 cycles, until the east end has left reset, and then rises.
+``out_valid`` and ``trc_valid`` may still show beats of the interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and never after that until new input has passed the chain.
+
+Clock and test
+==============
+
+``clk`` enters at the middle of the north edge.
+The top's tree drives the eight tile clock pins, the 33 macros and the top's flops, and is balanced against the tiles' own insertion delay.
+Port budgets count from the mean clock arrival at the top's registers, so a common insertion delay cancels.
+The port registers sit close to that mean, and the integration notes give the insertion delay that the bridge's clock must match.
+
+Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` as the test enable.
+Flops become scan flops after synthesis.
+Each tile has one chain on its ``scan_in`` and ``scan_out`` ports, and the top joins its own flops and the tiles' chains into eight chains, one for each slot.
+In ``shift`` mode the clock runs at 100 MHz (10 ns) with ``scan_en`` high.
+
+Floorplan
+=========
+
+The top is a rectangle of about 2.5:1, long side north, planned at 715 by 275 um.
+
+* A strip of about 10 um along the north edge holds the port registers, ``ingest`` and ``cfg_decode`` at the west end, and ``egress`` and the trace stream's registers at the east end.
+* Eight slots of about 76 um follow west to east in chain order, with channels of at most 12 um between tiles.
+* Each tile sits right under the strip. Its inputs come up from its feeder on its south edge, and its outputs leave on its east edge toward the next feeder.
+* Each slot's four macros lie south of its tile in two columns, stacked two high (168 um). The 256x256 macros are mirrored so that their pins face east, the 256x128 macros face west, and the feeder's logic fills the channel of about 24 um between them.
+* The trace queue's macro (8.4 by 28 um) sits east of slot 7's macros, where the record link ends.
+
+Slot width is ``33.25 + 24 + 16.72 = 74`` um of macros and channel, plus the inter-slot channel.
+Height is ``10 + 76 + 168`` um plus the core margins, about 275 um.
+
+The tile is square at 54% utilization, sized from its synthesized area with scan flops.
+Tiles route on M1 to M6 and end their grid in M6 straps, which are their supply pins.
+The top routes on M1 to M7, runs its grid on M8 and M9, and drops it to the tiles' M6 pins, to M5 straps over the macros (whose supply pins are M4 stripes) and to the strip and channels.
+
+Power and drop
+==============
+
+The 3% static drop per rail is split as 1% inside the tile and 2% at the top.
+Macro power is counted at 3 mW per 256x256, 2 mW per 256x128 and 0.8 mW for the trace queue.
+The top's drop analysis also counts each tile's power, taken from the tile's own sign-off run on the workload's activity, and the analysis fails where a tile instance has no power.
+The top is fed at bump sites, not along every strap.
+
+Timing budgets
+==============
+
+.. list-table:: Port budgets of the top in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``out_ready``, ``trc_ready``
+     - input delay 376 ps
+   * - ``out_valid``, ``out_data``, ``in_ready``
+     - output delay 423 ps
+   * - ``trc_valid``, ``trc_data``
+     - output delay 470 ps
+
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates early and late on cells and nets, and 10% on the macros, which have a typical view only.
+Every timing figure on a macro path is therefore an estimate.

@@ -1,0 +1,28 @@
+# Stencil tile, hardened partition
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 27,000 cells
+cells = 54000
+
+# Functional clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# The tile's share of the 3% drop per rail
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
