@@ -1,6 +1,6 @@
-=====================
+=======================
 Grayling-FDTD interface
-=====================
+=======================
 
 The block has one clock, one synchronous reset and three valid and ready streams: 256-bit input, 192-bit output and a 64-bit receiver trace.
 Every port sits on the north edge, where the fabric bridge abuts.
