@@ -16,4 +16,4 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 -include flow/flow.mk
--include tb/bench.mk
+include tb/bench.mk

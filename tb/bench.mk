@@ -1,0 +1,49 @@
+# Top-level bench and RAM wrapper check under Verilator
+
+BENCH_DIR := build/bench
+NUM_THREADS ?= 4
+BENCH_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs $(NUM_THREADS)
+BENCH_RTL := rtl/fdtd_pkg.sv $(filter-out rtl/fdtd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.v))
+BENCH_RAMS := rtl/fdtd_pkg.sv rtl/ram_256x256.sv rtl/ram_256x128.sv rtl/regfile_64x64.sv $(sort $(wildcard models/*.v))
+
+BENCH_PLUSARGS := \
+	"+test=workload" \
+	"+test=stalls +seed=1" \
+	"+test=stalls +seed=2" \
+	"+test=frames" \
+	"+test=widths" \
+	"+test=edges" \
+	"+test=dense" \
+	"+test=reset_stall" \
+	"+test=reset_mid +seed=3" \
+	"+test=reset_mid +seed=4"
+
+.PHONY: bench ram-test
+
+$(BENCH_DIR)/fdtd_tb/Vfdtd_tb: $(BENCH_RTL) tb/fdtd_tb.sv
+	$(BENCH_VERILATOR) --top-module fdtd_tb -Mdir $(BENCH_DIR)/fdtd_tb $(BENCH_RTL) tb/fdtd_tb.sv
+
+$(BENCH_DIR)/ram_wrapper_tb/Vram_wrapper_tb: $(BENCH_RAMS) tb/ram_wrapper_tb.sv
+	$(BENCH_VERILATOR) --top-module ram_wrapper_tb -Mdir $(BENCH_DIR)/ram_wrapper_tb $(BENCH_RAMS) tb/ram_wrapper_tb.sv
+
+# Run logs go to build/bench/logs, one per run
+bench: $(BENCH_DIR)/fdtd_tb/Vfdtd_tb
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_PLUSARGS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/logs/$$name.log; \
+	  $< $$run +period_ns=0.941 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name: $$(grep -v '^- ' $$log | tail -n 4 | head -n 3 | tr '\n' ' ')"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+ram-test: $(BENCH_DIR)/ram_wrapper_tb/Vram_wrapper_tb
+	$< | grep -v '^- ' | tee $(BENCH_DIR)/ram_wrapper_tb.log
+	@test "$$(grep -v '^- ' $(BENCH_DIR)/ram_wrapper_tb.log | tail -n 1)" = "BENCH PASS"

@@ -1,0 +1,695 @@
+// Self-checking bench of fdtd_top against the reference model's vectors
+module fdtd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_FRAMES = 8;
+  localparam int TILES = 8;
+  localparam int GROUPS = MAX_FRAMES * TILES;
+  localparam int RESET_CYCLES = 32;
+  localparam int IDLE_LIMIT = 20000;
+  localparam int DRAIN_CYCLES = 300;
+  localparam int FULL_CYCLES = 1000;
+
+  // Ports
+  logic clk = 1'b1;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [255:0] in_data = '0;
+  logic in_tag = 1'b0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [191:0] out_data;
+  logic trc_valid;
+  logic trc_ready = 1'b0;
+  logic [63:0] trc_data;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  fdtd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_tag(in_tag),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .trc_valid(trc_valid),
+    .trc_ready(trc_ready),
+    .trc_data(trc_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clock
+  real period_ns = 0.941;
+  real low_ns = 0.470;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - low_ns) clk = 1'b0;
+      #(low_ns) clk = 1'b1;
+    end
+  end
+
+  // Case vectors
+  logic [259:0] in_memory [MAX_BEATS];
+  logic [191:0] out_memory [MAX_BEATS];
+  logic [63:0] trace_memory [MAX_RECORDS];
+  logic [31:0] length_memory [4 + GROUPS];
+
+  string cases_dir = "tests/cases";
+  string case_name = "";
+  int in_count = 0;
+  int out_count = 0;
+  int trace_count = 0;
+  int frame_count = 0;
+
+  int group_start [GROUPS];
+  int group_end [GROUPS];
+  int group_next [GROUPS];
+  logic [19:0] group_step [GROUPS];
+
+  int frame_in_last [MAX_FRAMES];
+  int frame_out_last [MAX_FRAMES];
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+
+  // Run state
+  logic judging = 1'b0;
+  int cycle = 0;
+  int budget_end = IDLE_LIMIT;
+  int last_move = 0;
+  int in_index = 0;
+  int out_seen = 0;
+  int trace_seen = 0;
+  int frames_in_done = 0;
+  int frames_out_done = 0;
+  int first_in_edge = -1;
+  int first_out_edge = -1;
+  int row_edge_early = -1;
+  int row_edge_late = -1;
+  int total_beats = 0;
+  int total_records = 0;
+
+  // Traffic controls, applied at the falling edge
+  logic rst_n_next = 1'b0;
+  logic feed = 1'b0;
+  logic offer_now = 1'b0;
+  logic in_taken = 1'b0;
+  int in_percent = 100;
+  int out_percent = 100;
+  int trace_percent = 100;
+  int traffic = 0;
+  int stretch_left = 0;
+
+  // Reset tracking
+  logic previous_rst_n = 1'b1;
+  int low_edge = -1;
+  int high_edge = -1;
+  logic quiet = 1'b0;
+  logic await_take = 1'b0;
+
+  // Held beats
+  logic out_pending = 1'b0;
+  logic [191:0] out_pending_data = '0;
+  logic trace_pending = 1'b0;
+  logic [63:0] trace_pending_data = '0;
+
+  int frame_repeats = 0;
+
+  string test_name = "";
+  int seed = 1;
+
+  task automatic fail(input string message);
+    $display("%s", message);
+    $display("at cycle %0d of case %s", cycle, case_name);
+    $display("BENCH FAIL");
+    $finish;
+
+    // The finish takes effect at the end of the time step, so we park this process to keep later checks quiet.
+    wait (1'b0);
+  endtask
+
+  function automatic logic roll(input int percent);
+    if (percent >= 100) begin
+      return 1'b1;
+    end
+    if (percent <= 0) begin
+      return 1'b0;
+    end
+    return ($urandom % 100) < percent;
+  endfunction
+
+  function automatic int pick(input int a, input int b, input int c, input int d);
+    case ($urandom % 4)
+      0: return a;
+      1: return b;
+      2: return c;
+      default: return d;
+    endcase
+  endfunction
+
+  // Vector loading
+  task automatic load_case(input string name);
+    string base;
+    int start;
+    int width;
+    int height;
+    int frame;
+    int beats_in_frame;
+    int frame_beats;
+    int out_total;
+
+    case_name = name;
+    judging = 1'b1;
+    base = {cases_dir, "/", name};
+    foreach (length_memory[i]) begin
+      length_memory[i] = '0;
+    end
+    $readmemh({base, ".len.hex"}, length_memory);
+    in_count = int'(length_memory[0]);
+    out_count = int'(length_memory[1]);
+    trace_count = int'(length_memory[2]);
+    frame_count = int'(length_memory[3]);
+    if (in_count < 1 || in_count > MAX_BEATS || out_count < 1 || out_count > MAX_BEATS) begin
+      fail($sformatf("vectors of %s have %0d input and %0d output beats, outside 1 to %0d", name, in_count, out_count, MAX_BEATS));
+    end
+    if (trace_count > MAX_RECORDS || frame_count < 1 || frame_count > MAX_FRAMES) begin
+      fail($sformatf("vectors of %s have %0d records and %0d frames", name, trace_count, frame_count));
+    end
+    $readmemh({base, ".in.hex"}, in_memory);
+    $readmemh({base, ".out.hex"}, out_memory);
+    if (trace_count > 0) begin
+      $readmemh({base, ".trc.hex"}, trace_memory);
+    end
+
+    // Record groups
+    start = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_start[g] = start;
+      group_end[g] = start;
+      group_step[g] = '0;
+      if (g < frame_count * TILES) begin
+        group_end[g] = start + int'(length_memory[4 + g]);
+      end
+      group_next[g] = group_start[g];
+      start = group_end[g];
+    end
+    if (start != trace_count) begin
+      fail($sformatf("vectors of %s: groups hold %0d records, count says %0d", name, start, trace_count));
+    end
+    for (int g = 0; g < frame_count * TILES; g++) begin
+      if (group_end[g] > group_start[g]) begin
+        group_step[g] = trace_memory[group_start[g]][63:44];
+        for (int r = group_start[g]; r < group_end[g]; r++) begin
+          if (trace_memory[r][63:44] != group_step[g]) begin
+            fail($sformatf("vectors of %s: record %0d has step %h in group of step %h", name, r, trace_memory[r][63:44], group_step[g]));
+          end
+        end
+        for (int h = 0; h < g; h++) begin
+          if (group_end[h] > group_start[h] && group_step[h] == group_step[g]) begin
+            fail($sformatf("vectors of %s: groups %0d and %0d share step %h", name, h, g, group_step[g]));
+          end
+        end
+      end
+    end
+
+    // Frame boundaries from the configuration beats
+    width = 1024;
+    height = 1024;
+    frame = 0;
+    beats_in_frame = 0;
+    frame_beats = 0;
+    out_total = 0;
+    for (int i = 0; i < in_count; i++) begin
+      if (in_memory[i][259:257] != 3'b000) begin
+        fail($sformatf("vectors of %s: input line %0d has tag digit %h", name, i, in_memory[i][259:256]));
+      end
+      if (in_memory[i][256]) begin
+        if (beats_in_frame != 0) begin
+          fail($sformatf("vectors of %s: configuration beat %0d inside a frame", name, i));
+        end
+        if (in_memory[i][255:254] == 2'd0) begin
+          width = int'({in_memory[i][10:2], 2'b00});
+          height = int'(in_memory[i][26:16]);
+        end
+      end else begin
+        if (beats_in_frame == 0) begin
+          if (frame >= frame_count) begin
+            fail($sformatf("vectors of %s: more frames than the %0d counted", name, frame_count));
+          end
+          frame_beats = width * height / 4;
+          frame_width[frame] = width;
+          frame_height[frame] = height;
+        end
+        beats_in_frame++;
+        if (beats_in_frame == frame_beats) begin
+          frame_in_last[frame] = i;
+          out_total += frame_beats;
+          frame_out_last[frame] = out_total - 1;
+          frame++;
+          beats_in_frame = 0;
+        end
+      end
+    end
+    if (frame != frame_count || beats_in_frame != 0 || out_total != out_count) begin
+      fail($sformatf("vectors of %s: input stream makes %0d frames and %0d output beats, counts say %0d and %0d", name, frame, out_total, frame_count, out_count));
+    end
+
+    for (int k = 0; k < frame_repeats; k++) begin
+      repeat_last_frame();
+    end
+
+    // Fresh checking state
+    in_index = 0;
+    out_seen = 0;
+    trace_seen = 0;
+    frames_in_done = 0;
+    frames_out_done = 0;
+    first_in_edge = -1;
+    first_out_edge = -1;
+    row_edge_early = -1;
+    row_edge_late = -1;
+    budget_end = cycle + IDLE_LIMIT + 16 * (in_count + out_count + trace_count);
+    $display("case %s: %0d frames, %0d input beats, %0d output beats, %0d records", name, frame_count, in_count, out_count, trace_count);
+  endtask
+
+  // The last frame again with no configuration beat before it, which must give the same beats and records
+  task automatic repeat_last_frame();
+    int last;
+    int beats;
+    int in_first;
+    int out_first;
+
+    last = frame_count - 1;
+    beats = frame_width[last] * frame_height[last] / 4;
+    in_first = frame_in_last[last] - beats + 1;
+    out_first = frame_out_last[last] - beats + 1;
+    if (in_count + beats > MAX_BEATS || out_count + beats > MAX_BEATS || frame_count == MAX_FRAMES) begin
+      fail($sformatf("no room to repeat the last frame of %s", case_name));
+    end
+    for (int i = 0; i < beats; i++) begin
+      in_memory[in_count + i] = in_memory[in_first + i];
+      out_memory[out_count + i] = out_memory[out_first + i];
+    end
+    frame_in_last[frame_count] = in_count + beats - 1;
+    frame_out_last[frame_count] = out_count + beats - 1;
+    frame_width[frame_count] = frame_width[last];
+    frame_height[frame_count] = frame_height[last];
+    for (int t = 0; t < TILES; t++) begin
+      group_start[frame_count * TILES + t] = group_start[last * TILES + t];
+      group_end[frame_count * TILES + t] = group_end[last * TILES + t];
+      group_next[frame_count * TILES + t] = group_start[last * TILES + t];
+      group_step[frame_count * TILES + t] = group_step[last * TILES + t];
+      trace_count += group_end[last * TILES + t] - group_start[last * TILES + t];
+    end
+    in_count += beats;
+    out_count += beats;
+    frame_count++;
+  endtask
+
+  // Transfer checks
+  task automatic take_input();
+    logic [259:0] beat;
+
+    beat = in_memory[in_index];
+    in_index++;
+    in_taken = 1'b1;
+    if (!rst_n) begin
+      return;
+    end
+    if (frames_in_done > frames_out_done) begin
+      fail($sformatf("%s beat %0d taken before the last output beat of frame %0d: in_ready should stay low",
+                     beat[256] ? "configuration" : "data", in_index - 1, frames_out_done));
+    end
+    if (!beat[256]) begin
+      if (first_in_edge < 0) begin
+        first_in_edge = cycle;
+      end
+      if (in_index - 1 == frame_in_last[frames_in_done]) begin
+        frames_in_done++;
+      end
+    end
+  endtask
+
+  task automatic check_output();
+    int frame;
+    int row_beats;
+
+    if (out_seen >= out_count) begin
+      fail($sformatf("extra output beat %h after all %0d expected", out_data, out_count));
+    end
+    frame = frames_out_done;
+    if (out_data !== out_memory[out_seen]) begin
+      $display("output beat %0d (frame %0d) differs", out_seen, frame);
+      $display("expected %h", out_memory[out_seen]);
+      $display("seen     %h", out_data);
+      for (int i = 0; i < 4; i++) begin
+        if (out_data[48 * i +: 48] !== out_memory[out_seen][48 * i +: 48]) begin
+          $display("point %0d: new p expected %h seen %h, replaced p expected %h seen %h", i,
+                   out_memory[out_seen][48 * i +: 24], out_data[48 * i +: 24],
+                   out_memory[out_seen][48 * i + 24 +: 24], out_data[48 * i + 24 +: 24]);
+        end
+      end
+      fail("output mismatch");
+    end
+    if (first_out_edge < 0) begin
+      first_out_edge = cycle;
+    end
+
+    // Late rows of the first frame
+    row_beats = frame_width[0] / 4;
+    if (frame_height[0] >= 3) begin
+      if (out_seen == (frame_height[0] - 3) * row_beats) begin
+        row_edge_early = cycle;
+      end
+      if (out_seen == (frame_height[0] - 2) * row_beats) begin
+        row_edge_late = cycle;
+      end
+    end
+
+    if (out_seen == frame_out_last[frame]) begin
+      frames_out_done++;
+    end
+    out_seen++;
+    total_beats++;
+  endtask
+
+  task automatic check_record();
+    int group;
+
+    // A repeated frame shares its steps with the original, whose records all come first.
+    group = -1;
+    for (int g = frame_count * TILES - 1; g >= 0; g--) begin
+      if (group_end[g] > group_start[g] && group_step[g] == trc_data[63:44] && (group < 0 || group_next[g] < group_end[g])) begin
+        group = g;
+      end
+    end
+    if (group < 0) begin
+      fail($sformatf("record %h has a step that no expected group has", trc_data));
+    end
+    if (group_next[group] >= group_end[group]) begin
+      fail($sformatf("extra record %h for frame %0d tile %0d after all %0d expected", trc_data,
+                     group / TILES, group % TILES, group_end[group] - group_start[group]));
+    end
+    if (trc_data !== trace_memory[group_next[group]]) begin
+      $display("record %0d of frame %0d tile %0d differs", group_next[group] - group_start[group], group / TILES, group % TILES);
+      $display("expected %h", trace_memory[group_next[group]]);
+      $display("seen     %h", trc_data);
+      fail("record mismatch");
+    end
+    group_next[group]++;
+    trace_seen++;
+    total_records++;
+  endtask
+
+  // One clock cycle
+  task automatic drive();
+    rst_n = rst_n_next;
+    if (in_taken) begin
+      in_valid = 1'b0;
+      in_taken = 1'b0;
+    end
+    if (!feed) begin
+      in_valid = 1'b0;
+    end
+
+    // Random stretches
+    if (traffic != 0) begin
+      if (stretch_left == 0) begin
+        stretch_left = 16 + int'($urandom % 240);
+        trace_percent = pick(0, 30, 70, 100);
+        if (traffic == 1) begin
+          in_percent = pick(20, 50, 80, 100);
+          out_percent = pick(0, 30, 70, 100);
+        end
+      end
+      stretch_left--;
+    end
+
+    if (!in_valid && feed && in_index < in_count && (offer_now || roll(in_percent))) begin
+      in_valid = 1'b1;
+      in_tag = in_memory[in_index][256];
+      in_data = in_memory[in_index][255:0];
+      offer_now = 1'b0;
+    end
+    out_ready = roll(out_percent);
+    trc_ready = roll(trace_percent);
+  endtask
+
+  task automatic sample();
+    logic in_fire;
+    logic out_fire;
+    logic trace_fire;
+
+    in_fire = in_valid && in_ready;
+    out_fire = out_valid && out_ready;
+    trace_fire = trc_valid && trc_ready;
+
+    // Reset timing
+    if (!rst_n && previous_rst_n) begin
+      low_edge = cycle;
+      high_edge = -1;
+      quiet = 1'b1;
+      await_take = 1'b0;
+    end
+    if (rst_n && !previous_rst_n) begin
+      high_edge = cycle;
+      await_take = 1'b1;
+    end
+    previous_rst_n = rst_n;
+    if (low_edge >= 0 && cycle >= low_edge + 2 && (high_edge < 0 || cycle < high_edge + 21) && in_ready) begin
+      fail($sformatf("in_ready high %0d cycles after rst_n was first sampled low (%0d after it was sampled high)",
+                     cycle - low_edge, high_edge < 0 ? -1 : cycle - high_edge));
+    end
+    if (await_take && in_fire) begin
+      await_take = 1'b0;
+    end
+    if (await_take && cycle > high_edge + 21) begin
+      fail($sformatf("in_ready still low %0d cycles after rst_n was first sampled high, with a beat offered", cycle - high_edge));
+    end
+    if (quiet && low_edge >= 0 && cycle >= low_edge + 19 && (out_valid || trc_valid)) begin
+      fail($sformatf("out_valid %b trc_valid %b %0d cycles after rst_n was first sampled low, before new data", out_valid, trc_valid, cycle - low_edge));
+    end
+
+    // Valid held until the transfer
+    if (out_pending && rst_n && (!out_valid || out_data !== out_pending_data)) begin
+      fail($sformatf("out_valid %b or out_data changed before the transfer: held %h, now %h", out_valid, out_pending_data, out_data));
+    end
+    if (trace_pending && rst_n && (!trc_valid || trc_data !== trace_pending_data)) begin
+      fail($sformatf("trc_valid %b or trc_data changed before the transfer: held %h, now %h", trc_valid, trace_pending_data, trc_data));
+    end
+    out_pending = rst_n && out_valid && !out_ready;
+    out_pending_data = out_data;
+    trace_pending = rst_n && trc_valid && !trc_ready;
+    trace_pending_data = trc_data;
+
+    // Judge the input before the outputs, so a beat taken at the same edge as a frame's last output beat counts as early.
+    // Until the first vectors are loaded the design has not yet left its unknown start, so we do not judge its beats.
+    if (in_fire) begin
+      take_input();
+      if (rst_n && !in_tag) begin
+        quiet = 1'b0;
+      end
+    end
+    if (out_fire && judging) begin
+      check_output();
+    end
+    if (trace_fire && judging) begin
+      check_record();
+    end
+
+    // Watchdog
+    if (in_fire || out_fire || trace_fire) begin
+      last_move = cycle;
+    end
+    if (cycle - last_move > IDLE_LIMIT) begin
+      fail($sformatf("no transfer for %0d cycles: %0d of %0d input beats, %0d of %0d output beats, %0d of %0d records",
+                     IDLE_LIMIT, in_index, in_count, out_seen, out_count, trace_seen, trace_count));
+    end
+    if (cycle > budget_end) begin
+      fail($sformatf("cycle budget of case %s exceeded: %0d of %0d output beats, %0d of %0d records",
+                     case_name, out_seen, out_count, trace_seen, trace_count));
+    end
+  endtask
+
+  // We drive at the falling edge and judge the transfers a quarter period before the rising edge, so the bench never races the design.
+  task automatic tick();
+    @(negedge clk);
+    drive();
+    #(period_ns / 4.0);
+    sample();
+    cycle++;
+  endtask
+
+  // Sequences
+  task automatic reset_block(input string next_case);
+    rst_n_next = 1'b0;
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      // The first two edges may still take the offered beat.
+      if (i == 2) begin
+        feed = 1'b0;
+      end
+
+      // Switch vectors only once the outputs must be quiet.
+      if (i == 20) begin
+        load_case(next_case);
+      end
+      tick();
+    end
+    rst_n_next = 1'b1;
+    feed = 1'b1;
+    offer_now = 1'b1;
+  endtask
+
+  function automatic logic case_done();
+    return in_index == in_count && out_seen == out_count && trace_seen == trace_count;
+  endfunction
+
+  task automatic finish_case();
+    while (!case_done()) begin
+      tick();
+    end
+    for (int g = 0; g < frame_count * TILES; g++) begin
+      if (group_next[g] != group_end[g]) begin
+        fail($sformatf("frame %0d tile %0d left %0d records unseen", g / TILES, g % TILES, group_end[g] - group_next[g]));
+      end
+    end
+
+    // Nothing extra
+    traffic = 0;
+    out_percent = 100;
+    trace_percent = 100;
+    for (int i = 0; i < DRAIN_CYCLES; i++) begin
+      tick();
+    end
+  endtask
+
+  task automatic steady(input int in_value, input int out_value, input int trace_value);
+    traffic = 0;
+    in_percent = in_value;
+    out_percent = out_value;
+    trace_percent = trace_value;
+  endtask
+
+  // With both streams held, the chain has settled once the first output beat has waited this long.
+  task automatic wait_until_full();
+    int blocked;
+
+    blocked = 0;
+    while (blocked < FULL_CYCLES) begin
+      tick();
+      if (out_valid && !in_ready) begin
+        blocked++;
+      end else begin
+        blocked = 0;
+      end
+    end
+    $display("chain full at cycle %0d with %0d input beats taken and %0d output beats sent", cycle, in_index, out_seen);
+  endtask
+
+  task automatic reset_mid_traffic();
+    int run_cycles;
+
+    traffic = 1;
+    run_cycles = 200 + int'($urandom % 1600);
+    for (int i = 0; i < run_cycles && !case_done(); i++) begin
+      tick();
+    end
+    $display("reset after %0d cycles of traffic with %0d input beats taken, %0d output beats and %0d records checked",
+             run_cycles, in_index, out_seen, trace_seen);
+    reset_block("reset");
+    finish_case();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases_dir=%s", cases_dir));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": begin
+        steady(100, 100, 100);
+        reset_block("workload");
+        finish_case();
+        if (row_edge_early < 0 || row_edge_late < 0 || first_in_edge < 0 || first_out_edge < 0) begin
+          fail("workload frame too small to measure its rows");
+        end
+        $display("FIGURE row_cycles %0d", row_edge_late - row_edge_early);
+        $display("FIGURE fill_cycles %0d", first_out_edge - first_in_edge);
+      end
+      "stalls": begin
+        steady(100, 100, 100);
+        traffic = 1;
+        frame_repeats = 2;
+        reset_block("frames");
+        finish_case();
+      end
+      "frames": begin
+        steady(100, 100, 100);
+        frame_repeats = 2;
+        reset_block("frames");
+        finish_case();
+      end
+      "widths": begin
+        steady(100, 100, 100);
+        frame_repeats = 1;
+        reset_block("minwidth");
+        finish_case();
+        reset_block("maxwidth");
+        finish_case();
+      end
+      "edges": begin
+        steady(100, 100, 100);
+        frame_repeats = 1;
+        reset_block("edges");
+        finish_case();
+      end
+      "dense": begin
+        steady(100, 100, 100);
+        frame_repeats = 1;
+        traffic = 2;
+        reset_block("dense");
+        finish_case();
+      end
+      "reset_stall": begin
+        steady(100, 0, 0);
+        reset_block("frames");
+        wait_until_full();
+        reset_block("reset");
+        steady(100, 100, 100);
+        finish_case();
+      end
+      "reset_mid": begin
+        steady(100, 100, 100);
+        reset_block("frames");
+        reset_mid_traffic();
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+
+    $display("%0d output beats and %0d records checked in %0d cycles", total_beats, total_records, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
