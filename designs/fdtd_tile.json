@@ -9,6 +9,7 @@
     "rtl/window_rf.sv",
     "rtl/lane.sv",
     "rtl/damping.sv",
+    "rtl/tile_trace_fifo.sv",
     "rtl/tile_ctrl.sv",
     "rtl/fdtd_tile.sv"
   ],
@@ -70,7 +71,7 @@
   "flow": {
     "config": "flow/fdtd_tile.mk",
     "sdc": [
-      "constraints/fdtd_tile.sdc"
+      "constraints/fdtd_tile_flow.sdc"
     ]
   },
   "goal": {

@@ -9,6 +9,7 @@
     "rtl/window_rf.sv",
     "rtl/lane.sv",
     "rtl/damping.sv",
+    "rtl/tile_trace_fifo.sv",
     "rtl/tile_ctrl.sv",
     "rtl/cfg_decode.sv",
     "rtl/egress.sv",
@@ -73,7 +74,7 @@
   "flow": {
     "config": "flow/fdtd_top.mk",
     "sdc": [
-      "constraints/fdtd_top.sdc"
+      "constraints/fdtd_top_flow.sdc"
     ]
   },
   "goal": {

@@ -334,7 +334,7 @@ A point whose receiver flag is set leaves one record at every step, with the til
      - new pressure
 
 The step of tile ``k`` is ``step_base + k + 1``, modulo ``2^20``, where ``step_base`` is the step of the input plane ``p``.
-A tile writes at most one record a cycle into its trace buffer, so a pair with two receivers takes two cycles there.
+A tile writes both records of a pair with two receivers into its trace buffer in the same cycle, even column first.
 Records leave each tile in raster order (``y``, then ``x``).
 Slot ``k``'s merge passes the record link from slot ``k - 1`` and its own tile's records, taking turns when both wait, so the order between tiles is not fixed.
 The link ends in the 64-record queue east of slot 7, which drives the trace stream.

@@ -1,7 +1,7 @@
 // Control of the tile
 // We count the incoming window pairs, keep the last pair written as pending until the next write or the frame's flush step computes it, and hand the window its slot pointers and edge masks.
-// One registered enable advances the whole pipeline, and we predict the buffers' room and the second record of a pair one cycle ahead so that it never lets a buffer overflow.
-// The output and trace buffers take the pairs and records leaving stage 11, and an output counter gives the records their position.
+// One registered enable advances the whole pipeline, and we predict the buffers' room one cycle ahead so that it never lets a buffer overflow.
+// The output and trace buffers take the pairs and records leaving stage 11, both records of a pair in the same cycle, and an output counter gives the records their position.
 module tile_ctrl
   import fdtd_pkg::*;
 (
@@ -76,17 +76,13 @@ module tile_ctrl
   logic [RECORD_BITS-1:0] record [LANES];
   logic record_even;
   logic record_odd;
-  logic record_first;
-  logic even_done;
-  logic even_done_next;
-  logic trace_full;
   logic trace_push;
-  logic trace_odd;
+  logic trace_push_both;
   logic [2:0] trace_count;
+  logic [3:0] trace_taken;
 
   logic next_valid;
   logic [1:0] next_records;
-  logic next_wait;
   logic out_room;
   logic trace_room;
 
@@ -204,19 +200,8 @@ module tile_ctrl
 
   assign record_even = valid[LAST] & model[0][15];
   assign record_odd = valid[LAST] & model[1][15];
-  assign record_first = record_even & record_odd & ~even_done;
-  assign trace_full = trace_count == BUFFER_DEPTH;
-  assign trace_push = (record_first & ~trace_full) | (retire & (record_even | record_odd));
-  assign trace_odd = record_odd & (~record_even | even_done);
-  assign even_done_next = ~retire & (even_done | (record_first & ~trace_full));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      even_done <= 1'b0;
-    end else begin
-      even_done <= even_done_next;
-    end
-  end
+  assign trace_push = retire & (record_even | record_odd);
+  assign trace_push_both = retire & record_even & record_odd;
 
   // Position of the leaving pair
   always_ff @(posedge clk) begin
@@ -247,13 +232,15 @@ module tile_ctrl
     .out_data(out_data)
   );
 
-  tile_fifo #(
+  tile_trace_fifo #(
     .WIDTH(RECORD_BITS)
   ) u_trace_fifo (
     .clk(clk),
     .rst_n(rst_n),
-    .push(trace_push),
-    .push_data(trace_odd ? record[1] : record[0]),
+    .push_first(trace_push),
+    .push_second(trace_push_both),
+    .first_data(record_even ? record[0] : record[1]),
+    .second_data(record[1]),
     .count(trace_count),
     .out_valid(trc_valid),
     .out_ready(trc_ready),
@@ -264,10 +251,10 @@ module tile_ctrl
   // We judge the room from the pair that stage 11 will hold then and leave this cycle's pops out, so an entry freed now lets the pipeline go one cycle later.
   assign next_valid = advance ? valid[LAST-1] : valid[LAST];
   assign next_records = advance ? (receiver_next & {LANES{valid[LAST-1]}}) : {record_odd, record_even};
-  assign next_wait = (&next_records) & ~even_done_next;
   assign out_room = out_count + {2'b0, retire} < BUFFER_DEPTH;
-  assign trace_room = trace_count + {2'b0, trace_push} < BUFFER_DEPTH;
-  assign advance_next = (~next_valid | out_room) & (~(|next_records) | (trace_room & ~next_wait));
+  assign trace_taken = {1'b0, trace_count} + {3'b0, trace_push} + {3'b0, trace_push_both};
+  assign trace_room = trace_taken + {3'b0, next_records[0]} + {3'b0, next_records[1]} <= {1'b0, BUFFER_DEPTH};
+  assign advance_next = (~next_valid | out_room) & trace_room;
 
   // We keep retire, which equals advance & valid[11], on its own flop so that the buffer writes do not load the enable.
   always_ff @(posedge clk) begin

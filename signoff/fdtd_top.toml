@@ -1,0 +1,54 @@
+include = "signoff/fdtd_top.limits.toml"
+design = "designs/fdtd_top.json"
+
+[files]
+synth = "build/fdtd_top/1_synth.v"
+odb = "build/fdtd_top/final.odb"
+gds = "build/fdtd_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fdtd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdtd_top_shift.sdc"]
+
+# The fabric bridge abuts the north edge, so every port sees a short wire and a bridge buffer.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.423]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift mode the bridge drives and samples the chains at 10 ns with half the period on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Macros, with the project's own simulation models
+[[macro]]
+name = "fakeram7_256x256"
+model = "models/fakeram7_256x256.v"
+
+[[macro]]
+name = "fakeram_256x128"
+model = "models/fakeram_256x128.v"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = "models/fakeregfile_64x64.v"
+
+# Scan flops, chains and their ports are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the eight chains after synthesis"
