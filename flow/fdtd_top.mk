@@ -1,0 +1,83 @@
+# Flow settings of the top with its eight tiles
+
+fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place
+fdtd_top.SCRIPTS := top
+fdtd_top.TOP := fdtd_top
+fdtd_top.CLOCK_PERIOD_PS := 941
+fdtd_top.SDC_FILES := constraints/fdtd_top_flow.sdc
+fdtd_top.MIN_ROUTING_LAYER := M2
+fdtd_top.MAX_ROUTING_LAYER := M7
+
+# Views of the tile and of the kit's memories
+fdtd_top_ram_masters := fakeram7_256x256 fakeram_256x128 fakeregfile_64x64
+fdtd_top.TILE_LEF_FILES := build/fdtd_tile/views/fdtd_tile.lef
+fdtd_top.TILE_LIB_FILES := build/fdtd_tile/views/fdtd_tile_SS.lib
+fdtd_top.EXTRA_LEF_FILES := $(fdtd_top_ram_masters:%=$(platform.PLATFORM_DIR)/lef/%.lef) $(fdtd_top.TILE_LEF_FILES)
+fdtd_top.EXTRA_LIB_FILES := $(fdtd_top_ram_masters:%=$(platform.PLATFORM_DIR)/lib/NLDM/%.lib) $(fdtd_top.TILE_LIB_FILES)
+
+# Synthesis, with the tile taken from its Liberty view
+fdtd_top_tile_rtl := rtl/window_rf.sv rtl/lane.sv rtl/damping.sv rtl/tile_ctrl.sv rtl/fdtd_tile.sv \
+  $(wildcard rtl/tile_*.sv rtl/lane_*.sv)
+fdtd_top.synth.RTL_FILES := rtl/fdtd_pkg.sv rtl/stream_buffer.sv rtl/clock_gate.sv \
+  $(sort $(filter-out rtl/fdtd_pkg.sv rtl/stream_buffer.sv rtl/clock_gate.sv rtl/fdtd_top.sv $(fdtd_top_tile_rtl),$(wildcard rtl/*.sv))) \
+  rtl/fdtd_top.sv
+fdtd_top.synth.FLOP_VT := L
+
+# Floorplan
+fdtd_top.floorplan.SITE := asap7sc7p5t
+fdtd_top.floorplan.PLANNED_DIE_WIDTH_UM := 715
+fdtd_top.floorplan.PLANNED_DIE_HEIGHT_UM := 275
+fdtd_top.floorplan.CORE_MARGIN_UM := 1.08
+
+# Slots, the north strip and the channels, which size the die
+fdtd_top.SLOT_SCRIPT_FILES := flow/scripts/top/slots.tcl
+fdtd_top.STRIP_HEIGHT_UM := 10
+fdtd_top.TILE_GAP_UM := 12
+fdtd_top.WEST_CHANNEL_UM := 12
+fdtd_top.EAST_CHANNEL_UM := 6
+fdtd_top.SLOT_CHANNEL_UM := 8
+fdtd_top.MAX_SLOT_CHANNEL_UM := 12
+fdtd_top.FEEDER_CHANNEL_UM := 24
+fdtd_top.QUEUE_GAP_UM := 2
+fdtd_top.TILE_MASTER := fdtd_tile
+fdtd_top.TILE_PATTERN := u_tile_*
+fdtd_top.WORD_RAM_MASTER := fakeram7_256x256
+fdtd_top.OLD_WORD_RAM_MASTER := fakeram_256x128
+fdtd_top.QUEUE_MASTER := fakeregfile_64x64
+fdtd_top.LINE_RAM_PATTERN := ^g_slot\[([0-7])\]\.u_feeder\.g_bank\[([01])\]\.
+fdtd_top.WORD_RAM_ORIENT := MY
+fdtd_top.OLD_WORD_RAM_ORIENT := R0
+fdtd_top.QUEUE_ORIENT := MY
+fdtd_top.MACRO_HALO_UM := 1.08
+fdtd_top.macros.TAP_DISTANCE_UM := 25
+
+# Pins, listed west to east in the bridge's order. Each stream packs at the end of the strip
+# that serves it, and the clock group sits at the middle.
+fdtd_top.PINS_NORTH := in_valid in_ready in_tag in_data scan_in scan_en rst_n clk scan_out \
+  out_valid out_ready out_data trc_valid trc_ready trc_data
+fdtd_top.PIN_LAYER_NORTH := M5
+fdtd_top.pins.PINS_WEST_GROUP := in_valid in_ready in_tag in_data
+fdtd_top.pins.PINS_MIDDLE_GROUP := scan_in scan_en rst_n clk scan_out
+fdtd_top.pins.PINS_EAST_GROUP := out_valid out_ready out_data trc_valid trc_ready trc_data
+fdtd_top.pins.PIN_PITCH_UM := 0.576
+fdtd_top.pins.PIN_EDGE_MARGIN_UM := 8
+fdtd_top.pins.PIN_LIST_FILES := flow/scripts/pin_lists.tcl
+
+# Power grid
+fdtd_top.MAX_SUPPLY_LAYER := M9
+fdtd_top.SUPPLY_PIN_LAYER := M9
+fdtd_top.pdn.RAIL_PITCH_UM := 0.54
+fdtd_top.pdn.M5_STRAP_PITCH_UM := 10.8
+fdtd_top.pdn.RAM_STRAP_PITCH_UM := 4.32
+fdtd_top.pdn.TILE_STRAP_PITCH_UM := 10.88
+fdtd_top.pdn.TOP_STRAP_WIDTH_UM := 1.6
+fdtd_top.pdn.TOP_STRAP_PITCH_UM := 21.6
+
+# Global placement
+fdtd_top.gplace.PLACE_DENSITY := 0.55
+
+# Checks on the placed top
+fdtd_top.check.MODE_SDC_FILES := constraints/fdtd_top_func.sdc constraints/fdtd_top_shift.sdc
+fdtd_top.check.MACRO_ORIENTATIONS := fakeram7_256x256 MY fakeram_256x128 R0 fakeregfile_64x64 MY fdtd_tile R0
+fdtd_top.check.MACRO_KEEPOUT_UM := $(fdtd_top.MACRO_HALO_UM)
+fdtd_top.check.BLOCK_CHANNEL_MAX_UM := $(fdtd_top.MAX_SLOT_CHANNEL_UM)
