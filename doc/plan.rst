@@ -306,8 +306,10 @@ No stage holds more than one wide add or half of a multiplier.
    * - 11
      - ``new``, rounded by 11 bits and saturated
 
-The damping unit computes ``d`` for both points of the pair in four stages (distances, table reads, product, rounding) alongside stages 1 to 8.
-The centre ``p``, the model word and the position travel with the pair, because the output carries the replaced ``p`` and the model word on to the next tile.
+The damping unit computes ``d`` for both points of the pair alongside the lane.
+The distances to the edges are taken from the position of the pair about to enter, the table index becomes a one-hot select by stage 3, the table is read in stage 4, the product ``dx * dy`` is built over stages 5 to 7 from three 4-bit parts of ``dy``, and stage 8 rounds it.
+The centre ``p`` and the model word travel with the pair, because the output carries the replaced ``p`` and the model word on to the next tile.
+The position of a leaving pair comes from a second pair of counters at the output, which saves carrying it through eleven stages.
 
 The pipeline stalls as a whole on one registered enable.
 That enable drives the clock gates of the data stages, and the stage valid bits sit on ungated flops with the synchronous reset.
@@ -470,13 +472,17 @@ The top is a rectangle of about 2.5:1, long side north, planned at 715 by 275 um
 * A strip of about 10 um along the north edge holds the port registers, ``ingest`` and ``cfg_decode`` at the west end, and ``egress`` and the trace stream's registers at the east end.
 * Eight slots of about 76 um follow west to east in chain order, with channels of at most 12 um between tiles.
 * Each tile sits right under the strip. Its inputs come up from its feeder on its south edge, and its outputs leave on its east edge toward the next feeder.
+* The tile is 80.5 um wide, the width of its slot's memory columns plus margin, and as tall as 54% utilization needs (116 um for the first placed netlist).
 * Each slot's four macros lie south of its tile in two columns, stacked two high (168 um). The 256x256 macros are mirrored so that their pins face east, the 256x128 macros face west, and the feeder's logic fills the channel of about 24 um between them.
 * The trace queue's macro (8.4 by 28 um) sits east of slot 7's macros, where the record link ends.
 
-Slot width is ``33.25 + 24 + 16.72 = 74`` um of macros and channel, plus the inter-slot channel.
-Height is ``10 + 76 + 168`` um plus the core margins, about 275 um.
+Slot width is ``33.25 + 24 + 16.72 = 74`` um of macros and channel, under a tile of 80.5 um, plus the channel between tiles.
+Height is ``10 + 116 + 168`` um plus the core margins, about 300 um.
+The plan first assumed a tile of 76 um square (27,000 cells at 3,100 um2).
+The synthesized tile has about 32,000 cells and 4,800 um2 with scan flops, so a square tile would be 97 um and eight slots would not fit the width.
+A tile as wide as its memory columns keeps the die near 725 um and its aspect near 2.5:1.
 
-The tile is square at 54% utilization, sized from its synthesized area with scan flops.
+The tile's core is 78.3 um wide and its height is sized from its synthesized area with scan flops for 54% utilization.
 Tiles route on M1 to M6 and end their grid in M6 straps, which are their supply pins.
 The top routes on M1 to M7, runs its grid on M8 and M9, and drops it to the tiles' M6 pins, to M5 straps over the macros (whose supply pins are M4 stripes) and to the strip and channels.
 
