@@ -21,9 +21,11 @@ BENCH_PLUSARGS := \
 .PHONY: bench ram-test
 
 $(BENCH_DIR)/fdtd_tb/Vfdtd_tb: $(BENCH_RTL) tb/fdtd_tb.sv
+	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --top-module fdtd_tb -Mdir $(BENCH_DIR)/fdtd_tb $(BENCH_RTL) tb/fdtd_tb.sv
 
 $(BENCH_DIR)/ram_wrapper_tb/Vram_wrapper_tb: $(BENCH_RAMS) tb/ram_wrapper_tb.sv
+	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --top-module ram_wrapper_tb -Mdir $(BENCH_DIR)/ram_wrapper_tb $(BENCH_RAMS) tb/ram_wrapper_tb.sv
 
 # Run logs go to build/bench/logs, one per run
