@@ -25,15 +25,21 @@ model-test:
 include flow/flow.mk
 include tb/bench.mk
 
-# Checks of every landing
-ci: model-test cases-check ram-test ci-function ci-flow ci-early
+# Checks of every landing; sign-off's function checks run beside the flow
+ci: model-test cases-check ram-test
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-early
 
 ci-function:
 	signoff run signoff/fdtd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(SIGNOFF_JOBS)
 	signoff run signoff/fdtd_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function -j $(SIGNOFF_JOBS)
 
-ci-flow: fdtd_tile-check fdtd_top-synth
+# CI stops each level at placement and takes the tile's views from there
+CI_FLOW := CHECK_STAGE=place VIEWS_FROM=place
 
-ci-early: ci-flow
-	signoff run signoff/fdtd_tile.toml --early $(flow_last.fdtd_tile) --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
-	signoff run signoff/fdtd_top.toml --early $(call flow_checkpoint,fdtd_top,synth) --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)
+ci-flow:
+	$(MAKE) fdtd_tile-check fdtd_top-check $(CI_FLOW)
+
+ci-early:
+	signoff run signoff/fdtd_tile.toml --early $(call flow_checkpoint,fdtd_tile,place) --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/fdtd_top.toml --early $(call flow_checkpoint,fdtd_top,place) --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)

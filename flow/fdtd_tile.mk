@@ -36,7 +36,7 @@ fdtd_tile.pdn.STRAP_PITCH_UM := 5.4
 fdtd_tile.gplace.PLACE_DENSITY := 0.62
 
 # Timing views
-fdtd_tile.views.CORNERS := SS FF
+fdtd_tile.views.CORNERS := SS TT FF
 fdtd_tile.views.VIEW_SDC_FILES := constraints/fdtd_tile_views.sdc
 
 # Checks on the placed tile

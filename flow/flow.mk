@@ -76,8 +76,11 @@ $(5): $(FLOW_BUILD)/$(1)/stamps/$(notdir $(5)).hash
 	echo "$$$$(( $$$$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(5))).time
 endef
 
-# The check reads CHECK_DB in place of the placed checkpoint when it is given
+# The check reads CHECK_DB in place of the last checkpoint when it is given, or the checkpoint of CHECK_STAGE.
+# The views are written from VIEWS_FROM's checkpoint when it is set, so CI can stop a level early.
 CHECK_DB ?=
+CHECK_STAGE ?=
+VIEWS_FROM ?=
 
 flow_yosys = yosys -c
 flow_openroad = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -100,16 +103,18 @@ $(1)-$$(lastword $$($(1).STAGES)): $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png
 $(FLOW_BUILD)/$(1)/reports/$(1)_placed.png: $$(flow_last.$(1)) $(FLOW_SCRIPTS)/picture.tcl
 	@env INPUT=$$< OUTPUT=$$@ xvfb-run -a $(flow_openroad_gui) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
 
+flow_views_source.$(1) := $$(if $$(VIEWS_FROM),$$(call flow_checkpoint,$(1),$$(VIEWS_FROM)),$$(flow_last.$(1)))
+flow_check_source.$(1) := $$(if $$(CHECK_STAGE),$$(call flow_checkpoint,$(1),$$(CHECK_STAGE)),$$(flow_last.$(1)))
 flow_views.$(1) := $$(foreach c,$$($(1).views.CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$$(c).lib) $$(if $$($(1).views.CORNERS),$(FLOW_BUILD)/$(1)/views/$(1).lef)
-$$(foreach c,$$($(1).views.CORNERS),$$(eval $$(call flow_stage,$(1),views,$$(call flow_script,$(1),views),$$(flow_last.$(1)),$(FLOW_BUILD)/$(1)/views/$(1)_$$(c).lib,env CORNER=$$(c) $$(flow_openroad))))
-$$(if $$($(1).views.CORNERS),$$(eval $$(call flow_stage,$(1),views,$$(call flow_script,$(1),views),$$(flow_last.$(1)),$(FLOW_BUILD)/$(1)/views/$(1).lef,env CORNER=LEF $$(flow_openroad))))
+$$(foreach c,$$($(1).views.CORNERS),$$(eval $$(call flow_stage,$(1),views,$$(call flow_script,$(1),views),$$(flow_views_source.$(1)),$(FLOW_BUILD)/$(1)/views/$(1)_$$(c).lib,env CORNER=$$(c) $$(flow_openroad))))
+$$(if $$($(1).views.CORNERS),$$(eval $$(call flow_stage,$(1),views,$$(call flow_script,$(1),views),$$(flow_views_source.$(1)),$(FLOW_BUILD)/$(1)/views/$(1).lef,env CORNER=LEF $$(flow_openroad))))
 
 .PHONY: $(1)-views $(1)-check
 $(1)-views: $$(flow_views.$(1))
 
-$(1)-check: $$(if $$(CHECK_DB),,$$(flow_last.$(1)))
+$(1)-check: $$(if $$(CHECK_DB),,$$(flow_check_source.$(1)))
 	@env $$(call flow_env,$(1),check) NUM_THREADS=$(NUM_THREADS) LEVEL=$(1) STAGE=check \
-	  INPUT=$$(or $$(CHECK_DB),$$(flow_last.$(1))) REPORTS=$(FLOW_BUILD)/$(1)/reports \
+	  INPUT=$$(or $$(CHECK_DB),$$(flow_check_source.$(1))) REPORTS=$(FLOW_BUILD)/$(1)/reports \
 	  $$(flow_openroad) $$(call flow_script,$(1),check)
 endef
 

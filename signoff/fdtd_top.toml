@@ -33,7 +33,14 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Macros, with the project's own simulation models
+# The hardened tile, by the views that its own flow writes
+[[macro]]
+name = "fdtd_tile"
+lef = "build/fdtd_tile/views/fdtd_tile.lef"
+gds = "build/fdtd_tile/final.gds"
+lib = { slow = "build/fdtd_tile/views/fdtd_tile_SS.lib", typical = "build/fdtd_tile/views/fdtd_tile_TT.lib", fast = "build/fdtd_tile/views/fdtd_tile_FF.lib" }
+
+# Memories, with the project's own simulation models
 [[macro]]
 name = "fakeram7_256x256"
 model = "models/fakeram7_256x256.v"
