@@ -68,7 +68,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fdtd_tile"
   ],
   "platform": "asap7",
   "flow": {

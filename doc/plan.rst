@@ -464,6 +464,10 @@ Flops become scan flops after synthesis.
 Each tile has one chain on its ``scan_in`` and ``scan_out`` ports, and the top joins its own flops and the tiles' chains into eight chains, one for each slot.
 In ``shift`` mode the clock runs at 100 MHz (10 ns) with ``scan_en`` high.
 
+In ``func`` mode ``scan_en`` is held low, so ``scan_in`` reaches only scan inputs that the flops do not select, and ``scan_out`` shows only the ends of the chains.
+The constraints therefore give the scan ports ten cycles in ``func``, and their real budgets in ``shift``.
+Sign-off's equivalence check, run with ``scan_en`` held at 0, compares the netlist with the RTL, in which ``scan_in`` drives nothing and ``scan_out`` is constant, and that covers the exception.
+
 Floorplan
 =========
 

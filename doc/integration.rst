@@ -1,0 +1,58 @@
+=================
+Integration notes
+=================
+
+Grayling-FDTD is delivered as one hardened top, ``fdtd_top``, with eight copies of the hardened tile ``fdtd_tile`` inside.
+The chip places four copies of the top, one for each transmit shot.
+This page lists what the chip needs from the block and what the block needs from the chip.
+The ports and the behaviour at them are in the interface specification.
+
+Placement
+=========
+
+The top is 726.0 by 308.3 um.
+All 538 signal pins sit on the north edge on M5, in the bridge's bit order, so the fabric bridge abuts that edge.
+The input stream takes the west part of the edge, the clock, reset and scan pins the middle, and the output and trace streams the east part.
+Signal routing stays on M1 to M7, and the supply grid runs on M8 and M9.
+The chip's M9 and above may cross the block only as the grid allows, since the block's own straps are there.
+
+Power
+=====
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
+The chip feeds them at bump sites over the straps.
+The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
+Memory power is counted at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue.
+
+Clock and reset
+===============
+
+``clk`` is the only clock.
+Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
+That delay comes from the block's clock tree, which is not built yet; it will be stated here from the top's clock tree run.
+
+``rst_n`` is synchronous and must be low for at least 32 cycles.
+The block takes no input beat until 20 cycles after ``rst_n`` is first sampled high.
+
+Test
+====
+
+``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 10 ns.
+Each chain holds the top's flops of slot ``k`` and tile ``k``'s chain.
+ASAP7's scan flops have only an inverted output, so each chain inverts at every flop.
+``scan_en`` is also the test enable of every clock gate.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+   * - GDS, netlist, SPEF, SDC of the top
+     - the top's flow after routing (not built yet)
+   * - abstract LEF of the tile
+     - ``make fdtd_tile-views``
+   * - Liberty of the tile at SS, TT and FF
+     - ``make fdtd_tile-views``, one OpenROAD session a corner
