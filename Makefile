@@ -38,7 +38,7 @@ ci-function:
 CI_FLOW := CHECK_STAGE=place VIEWS_FROM=place
 
 ci-flow:
-	$(MAKE) fdtd_tile-check fdtd_top-check $(CI_FLOW)
+	$(MAKE) fdtd_tile-views fdtd_tile-check fdtd_top-check $(CI_FLOW)
 
 ci-early:
 	signoff run signoff/fdtd_tile.toml --early $(call flow_checkpoint,fdtd_tile,place) --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
