@@ -24,9 +24,10 @@ model-test:
 
 include flow/flow.mk
 include tb/bench.mk
+include signoff/checks/checks.mk
 
 # Checks of every landing; sign-off's function checks run beside the flow
-ci: model-test cases-check ram-test
+ci: model-test cases-check ram-test reset-x-check
 	$(MAKE) -j 2 ci-function ci-flow
 	$(MAKE) ci-early
 

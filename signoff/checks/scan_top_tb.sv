@@ -1,0 +1,45 @@
+// Scan shift bench of the top's gate netlist with the tiles' netlists inside
+module scan_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic clk = 1'b1;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic in_ready;
+  logic out_valid;
+  logic [191:0] out_data;
+  logic trc_valid;
+  logic [63:0] trc_data;
+
+  // Shift clock of 100 MHz, high first so that the clock gates open before the first edge
+  always #5 clk = ~clk;
+
+  fdtd_top dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .in_valid(1'b0),
+    .in_ready(in_ready),
+    .in_data(256'd0),
+    .in_tag(1'b0),
+    .out_valid(out_valid),
+    .out_ready(1'b1),
+    .out_data(out_data),
+    .trc_valid(trc_valid),
+    .trc_ready(1'b1),
+    .trc_data(trc_data),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  scan_shift_check #(
+    .CHAINS(8)
+  ) u_check (
+    .clk(clk),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
