@@ -35,8 +35,8 @@ ci-function:
 	signoff run signoff/fdtd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(SIGNOFF_JOBS)
 	signoff run signoff/fdtd_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function -j $(SIGNOFF_JOBS)
 
-# CI stops each level at placement and takes the tile's views from there
-CI_FLOW := CHECK_STAGE=place VIEWS_FROM=place
+# CI stops each level at placement, with the tile's views taken after its clock tree
+CI_FLOW := CHECK_STAGE=place VIEWS_FROM=cts
 
 ci-flow:
 	$(MAKE) fdtd_tile-views fdtd_tile-check fdtd_top-check $(CI_FLOW)

@@ -1,6 +1,6 @@
 # Flow settings of the stencil tile
 
-fdtd_tile.STAGES := synth scan floorplan pins pdn gplace stitch place
+fdtd_tile.STAGES := synth scan floorplan pins pdn gplace stitch place cts grt drt fill final
 fdtd_tile.SCRIPTS := tile
 fdtd_tile.TOP := fdtd_tile
 fdtd_tile.CLOCK_PERIOD_PS := 941
@@ -34,6 +34,27 @@ fdtd_tile.pdn.STRAP_PITCH_UM := 5.4
 
 # Global placement
 fdtd_tile.gplace.PLACE_DENSITY := 0.62
+
+# Clock tree and its timing repair
+# Hold keeps 10 ps in hand, since flat timing at the top reads hold inside the tile 4 to 6 ps worse than here.
+fdtd_tile.cts.CTS_BUFFER := BUFx12_ASAP7_75t_L
+fdtd_tile.cts.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_tile.cts.SETUP_MARGIN_PS := 5
+fdtd_tile.cts.HOLD_MARGIN_PS := 10
+
+# Global route
+fdtd_tile.grt.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_tile.grt.LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+fdtd_tile.grt.MAX_WIRE_LENGTH_UM := 40
+fdtd_tile.grt.SETUP_MARGIN_PS := 5
+fdtd_tile.grt.HOLD_MARGIN_PS := 15
+
+# Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires.
+# Each Vt's implant needs fillers of its own kind beside it.
+fdtd_tile.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Final database and GDS
+fdtd_tile.final.STREAM_SCRIPT_FILES := flow/scripts/stream_gds.py
 
 # Timing views
 fdtd_tile.views.CORNERS := SS TT FF

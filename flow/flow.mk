@@ -1,7 +1,7 @@
 # Physical flow of both levels, included by the root Makefile
 #
 # A level L plugs in with its settings file flow/L.mk, which sets
-#   L.STAGES        stage names in run order, the last one the placed checkpoint
+#   L.STAGES        stage names in run order, the last one the final checkpoint
 #   L.SCRIPTS       its own script folder under flow/scripts (tile, top)
 #   L.NAME          a setting that every stage of L reads
 #   L.STAGE.NAME    a setting that only that stage reads (STAGE may also be views or check)
@@ -57,6 +57,9 @@ flow_helpers.synth := $(FLOW_SCRIPTS)/abc_delay.script
 flow_helpers.pins := $(FLOW_SCRIPTS)/pin_lists.tcl
 flow_helpers.stitch := $(FLOW_SCRIPTS)/pin_lists.tcl
 flow_helpers.place := $(FLOW_SCRIPTS)/reports.tcl
+flow_helpers.cts := $(FLOW_SCRIPTS)/timing_reports.tcl
+flow_helpers.grt := $(FLOW_SCRIPTS)/timing_reports.tcl
+flow_helpers.final := $(FLOW_SCRIPTS)/timing_reports.tcl
 
 # One stage: level $(1), stage $(2), script $(3), input checkpoint $(4), output $(5), tool command $(6)
 define flow_stage

@@ -42,8 +42,10 @@ module stream_buffer #(
   end
 
   // Storage
+  // The free tail entry takes the input in every cycle that ready is high, so the wide write enable comes
+  // from registers alone and never waits for the sender's late valid.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_ready) begin
       entry[tail] <= in_data;
     end
   end

@@ -33,6 +33,38 @@ proc link_to {iterm net} {
   $iterm connect $net
 }
 
+# The old driver of a scan output is a tie cell, often behind a buffer that synthesis added.
+# We remove the whole unloaded chain back to the tie, since a buffer left behind still drives the port's name in the netlist.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver $iterm
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set chain_inputs [expand_port scan_in]
 set chain_outputs [expand_port scan_out]
 set chains [llength $chain_inputs]
@@ -119,18 +151,7 @@ for {set k 0} {$k < $chains} {incr k} {
   if {$old_net ne $net} {
     $output_bterm disconnect
     $output_bterm connect $net
-    set others {}
-    foreach iterm [$old_net getITerms] {
-      if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend others $iterm
-      }
-    }
-    if {![llength $others] && ![llength [$old_net getBTerms]]} {
-      foreach iterm [$old_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_driver $old_net
   }
   lappend report [format "chain %d: %s -> %d flops%s -> %s" $k $input_port [llength $ordered] \
     [expr {[llength $blocks] ? " -> [[lindex $blocks $k 1] getName]" : ""}] [lindex $chain_outputs $k]]

@@ -10,9 +10,32 @@ if {$::env(CORNER) eq "LEF"} {
 
 # We load one corner only. With several loaded, every model gets the slow clock to output, which hides hold at the top.
 read_libraries $::env(CORNER)
+
+# The port budgets count from a register's real clock arrival once the tree is built
+set ::clock_tree_built 1
 foreach sdc $::env(VIEW_SDC_FILES) {
   read_sdc $sdc
 }
+set_propagated_clock [all_clocks]
+
+# Routed layouts are extracted, placed ones estimated
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set_wire_estimates
-estimate_parasitics -placement
+if {$routed} {
+  set spef [file rootname $::env(OUTPUT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+report_to views_$::env(CORNER)_clock.txt puts [format "mean register insertion delay %.1f ps" [mean_clock_arrival clk]]
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) $::env(OUTPUT)
