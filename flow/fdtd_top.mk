@@ -1,6 +1,6 @@
 # Flow settings of the top with its eight tiles
 
-fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place
+fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place cts grt drt fill final
 fdtd_top.SCRIPTS := top
 fdtd_top.TOP := fdtd_top
 fdtd_top.CLOCK_PERIOD_PS := 941
@@ -12,8 +12,9 @@ fdtd_top.MAX_ROUTING_LAYER := M7
 fdtd_top_ram_masters := fakeram7_256x256 fakeram_256x128 fakeregfile_64x64
 fdtd_top.TILE_LEF_FILES := build/fdtd_tile/views/fdtd_tile.lef
 fdtd_top.TILE_LIB_FILES := build/fdtd_tile/views/fdtd_tile_SS.lib
+fdtd_top_ram_libs := $(fdtd_top_ram_masters:%=$(platform.PLATFORM_DIR)/lib/NLDM/%.lib)
 fdtd_top.EXTRA_LEF_FILES := $(fdtd_top_ram_masters:%=$(platform.PLATFORM_DIR)/lef/%.lef) $(fdtd_top.TILE_LEF_FILES)
-fdtd_top.EXTRA_LIB_FILES := $(fdtd_top_ram_masters:%=$(platform.PLATFORM_DIR)/lib/NLDM/%.lib) $(fdtd_top.TILE_LIB_FILES)
+fdtd_top.EXTRA_LIB_FILES := $(fdtd_top_ram_libs) $(fdtd_top.TILE_LIB_FILES)
 
 # Synthesis, with the tile taken from its Liberty view
 fdtd_top_tile_rtl := rtl/window_rf.sv rtl/lane.sv rtl/damping.sv rtl/tile_ctrl.sv rtl/fdtd_tile.sv \
@@ -81,3 +82,32 @@ fdtd_top.check.MODE_SDC_FILES := constraints/fdtd_top_func.sdc constraints/fdtd_
 fdtd_top.check.MACRO_ORIENTATIONS := fakeram7_256x256 MY fakeram_256x128 R0 fakeregfile_64x64 MY fdtd_tile R0
 fdtd_top.check.MACRO_KEEPOUT_UM := $(fdtd_top.MACRO_HALO_UM)
 fdtd_top.check.BLOCK_CHANNEL_MAX_UM := $(fdtd_top.MAX_SLOT_CHANNEL_UM)
+
+# Clock tree and its timing repair at both corners. The memories have one view, which serves both.
+fdtd_top.cts.FAST_EXTRA_LIB_FILES := $(fdtd_top_ram_libs) build/fdtd_tile/views/fdtd_tile_FF.lib
+fdtd_top.cts.CTS_BUFFER := BUFx12_ASAP7_75t_L
+fdtd_top.cts.RAM_MASTERS := $(fdtd_top_ram_masters)
+fdtd_top.cts.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_top.cts.SETUP_MARGIN_PS := 5
+fdtd_top.cts.HOLD_MARGIN_PS := 10
+fdtd_top.cts.BALANCE_SCRIPT_FILES := flow/scripts/top/clock_balance.tcl
+fdtd_top.cts.TRUNK_SCRIPT_FILES := flow/scripts/top/clock_trunk.tcl
+fdtd_top.cts.CLOCK_MAX_RUN_UM := 100
+fdtd_top.cts.CLOCK_REACH_UM := 100
+fdtd_top.cts.CLOCK_RAM_LEAD_PS := 75
+
+# Global route
+fdtd_top.grt.FAST_EXTRA_LIB_FILES := $(fdtd_top.cts.FAST_EXTRA_LIB_FILES)
+fdtd_top.grt.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_top.grt.LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+fdtd_top.grt.SETUP_MARGIN_PS := 5
+fdtd_top.grt.HOLD_MARGIN_PS := 10
+fdtd_top.grt.BALANCE_SCRIPT_FILES := $(fdtd_top.cts.BALANCE_SCRIPT_FILES)
+
+# Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
+fdtd_top.fill.FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Final database and GDS, with the tile's layout once it has one. The kit has no layout of the memories.
+fdtd_top.final.STREAM_SCRIPT_FILES := flow/scripts/top/stream_gds.py
+fdtd_top.final.TILE_GDS_FILES := $(wildcard build/fdtd_tile/final.gds)
+fdtd_top.final.EMPTY_CELLS := $(fdtd_top_ram_masters)

@@ -1,0 +1,122 @@
+# Hand-placed clock buffers, trunks and delay chains of the top
+
+# A clock buffer at x, y in um, fed by net input, that drives a new net of its own
+proc clock_buffer {name x y input {master ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$master eq ""} {
+    set master $::env(CTS_BUFFER)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# A balanced tree at height y from net input, which arrives at x_from, to one buffer at each x of xs.
+# Each node sits midway between its outermost branches, and a run longer than max_run gets repeaters,
+# so that every leaf sees the same buffers and wire as long as xs are evenly spaced. Returns the leaf nets.
+proc clock_h_tree {name input x_from xs y max_run} {
+  set center [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set hop 0
+  while {abs($center - $x_from) > $max_run} {
+    set x_from [expr {($x_from + $center) / 2.0}]
+    set input [clock_buffer ${name}_run$hop $x_from $y $input]
+    incr hop
+  }
+  set net [clock_buffer $name $center $y $input]
+  if {[llength $xs] == 1} {
+    return [list $net]
+  }
+  set half [expr {[llength $xs] / 2}]
+  return [concat [clock_h_tree ${name}_0 $net $center [lrange $xs 0 [expr {$half - 1}]] $y $max_run] \
+    [clock_h_tree ${name}_1 $net $center [lrange $xs $half end] $y $max_run]]
+}
+
+# Moves the given input pins to a chain of count buffers that starts on their net, placed beside the
+# first pin's cell. Returns the chain's last net.
+proc clock_delay {name count iterms {master ""}} {
+  set first [lindex $iterms 0]
+  lassign [$first getAvgXY] found x y
+  set net [$first getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [clock_buffer ${name}_$i [um $x] [um $y] $net $master]
+  }
+  if {$count > 0} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return $net
+}
+
+# Driver instance of a net, NULL for a port
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# Register clock pins below a net, through buffers, and through clock gates as well when gated is 1
+proc clock_registers {net {gated 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_is_buffer $inst]} {
+      lappend found {*}[clock_registers [[$inst findITerm Y] getNet] $gated]
+    } elseif {$gated && [clock_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[clock_registers [[$inst findITerm GCLK] getNet] $gated]
+    } elseif {[clock_is_register $inst]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Nets below a net, itself included, through buffers only
+proc clock_subnets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_is_buffer $inst]} {
+      lappend found {*}[clock_subnets [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Clock gates whose clock input is on a net below the given one, through buffers
+proc clock_gates_below {net} {
+  set found {}
+  foreach subnet [clock_subnets $net] {
+    foreach iterm [$subnet getITerms] {
+      if {[$iterm isInputSignal] && [clock_is_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}

@@ -1,0 +1,48 @@
+# Global route of the top, timing repair on its parasitics at both corners
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_db $::env(INPUT)
+define_corners SS FF
+foreach lib [concat $::env(LIBS_SS) $::env(EXTRA_LIB_FILES)] {
+  read_liberty -corner SS $lib
+}
+foreach lib [concat $::env(LIBS_FF) $::env(FAST_EXTRA_LIB_FILES)] {
+  read_liberty -corner FF $lib
+}
+set_dont_use $::env(DONT_USE)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_estimates
+
+# Routing layers and their capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_to grt_pre_repair_slack.txt report_worst_slack -max
+report_to grt_pre_repair_hold.txt report_worst_slack -min
+
+# Repair on the routed parasitics
+repair_design
+repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+global_connect
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_congestion_repaired.rpt
+check_placement -verbose
+
+# The kit's technology LEF has no antenna rules, so this check reads as clean
+check_antennas -report_file $::env(REPORTS)/grt_antennas.txt
+
+estimate_parasitics -global_routing
+save_checkpoint
+
+source [file join [file dirname [info script]] .. timing_reports.tcl]
+source $::env(BALANCE_SCRIPT_FILES)
