@@ -14,7 +14,6 @@ The top is 726.0 by 308.3 um.
 All 538 signal pins sit on the north edge on M5, in the bridge's bit order, so the fabric bridge abuts that edge.
 The input stream takes the west part of the edge, the clock, reset and scan pins the middle, and the output and trace streams the east part.
 Signal routing stays on M1 to M7, and the supply grid runs on M8 and M9.
-The chip's M9 and above may cross the block only as the grid allows, since the block's own straps are there.
 
 Power
 =====
@@ -29,7 +28,8 @@ Clock and reset
 
 ``clk`` is the only clock.
 Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-That delay comes from the block's clock tree, which is not built yet; it will be stated here from the top's clock tree run.
+After the top's clock tree, before routing, the mean insertion delay at the top's registers is 553.8 ps at SS and 342.3 ps at FF (run ``top-cts-trunk``).
+These figures come from estimated wires and will move once the top is routed and extracted.
 
 ``rst_n`` is synchronous and must be low for at least 32 cycles.
 The block takes no input beat until 20 cycles after ``rst_n`` is first sampled high.

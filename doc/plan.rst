@@ -456,6 +456,9 @@ Clock and test
 
 ``clk`` enters at the middle of the north edge.
 The top's tree drives the eight tile clock pins, the 33 macros and the top's flops, and is balanced against the tiles' own insertion delay.
+A trunk along the north strip feeds the tile pins, and two balanced trunks feed the top's registers through one tap for each slot.
+Each tile pin is clocked early by the insertion delay of the tile's timing view (its longest clock path), and each memory 75 ps early, which covers its hold time.
+The tile's mean register insertion is about 37 ps below the view's figure at SS, so its registers run that much ahead of the top's, and the paths across the tile's edge are timed with that offset.
 Port budgets count from the mean clock arrival at the top's registers, so a common insertion delay cancels.
 The port registers sit close to that mean, and the integration notes give the insertion delay that the bridge's clock must match.
 
