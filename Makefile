@@ -44,3 +44,15 @@ ci-flow:
 ci-early:
 	signoff run signoff/fdtd_tile.toml --early $(call flow_checkpoint,fdtd_tile,place) --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
 	signoff run signoff/fdtd_top.toml --early $(call flow_checkpoint,fdtd_top,place) --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)
+
+# Whole sign-off of every level from a clean checkout, tile first; it takes hours
+.PHONY: signoff
+signoff: reset-x-check
+	$(MAKE) fdtd_tile-final fdtd_tile-views
+	$(MAKE) fdtd_tile-check CHECK_STAGE=place
+	$(MAKE) scan-check-tile SCAN_TILE_DB=$(flow_last.fdtd_tile)
+	signoff run signoff/fdtd_tile.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) fdtd_top-final
+	$(MAKE) fdtd_top-check CHECK_STAGE=place
+	$(MAKE) scan-check-top SCAN_TILE_DB=$(flow_last.fdtd_tile) SCAN_TOP_DB=$(flow_last.fdtd_top)
+	signoff run signoff/fdtd_top.toml -j $(SIGNOFF_JOBS)
