@@ -38,3 +38,6 @@ The clock-pin slew reaches 66 ps at SS; the 60 ps limit applies at TT and was no
 The gates lead their registers by 90 to 170 ps, which the enable paths from ``out_ready`` pay for; that path passes by 18.5 ps on this netlist.
 The tile trunk is balanced to the view's ``max_clock_tree_path`` (280.5 ps at SS), while the tile's mean register insertion is 243.6 ps, so the tile's registers run about 37 ps ahead at SS.
 Routing of the top was not started in this session.
+
+The project's scan check shifts patterns through all eight chains of this netlist, with the tile's final netlist inside (``make scan-check-top SCAN_TOP_DB=build/fdtd_top/10_cts.odb SCAN_TILE_DB=build/fdtd_tile/final.odb``): chains of 8,134, 7,878, 7,515, 7,539, 7,567, 7,551, 7,687 and 7,895 flops, 269 s.
+A first attempt stopped when the C++ compiler died with a bus error while building the tile's part of the model; the second ran through.

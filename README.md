@@ -30,7 +30,7 @@ Timing is at SS with 5% derates and 28 ps uncertainty, with scan flops and clock
 | Ports on the north edge in the bridge's order | all | all 538 | top-wide |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.40% at 19.7 mW; top not run | tile-signoff |
 | DRC, LVS, routing | no error | tile clean; top not routed | tile-signoff |
-| Scan shift through every chain | all chains | tile's chain of 5,739 flops shifts on the final netlist; top's eight chains shift on the placed netlist | tile-signoff |
+| Scan shift through every chain | all chains | tile's chain of 5,739 flops shifts on the final netlist; top's eight chains (7,515 to 8,134 flops) shift on the clock-tree netlist | tile-signoff, top-cts-trunk |
 
 ## Layout
 
