@@ -62,6 +62,51 @@ Overflow and DRC counts are empty where the run stopped before routing.
      -
      -
      - 9,452
+   * - ``top-cts-first``
+     - top
+     - clock tree
+     - -79.7
+     - -17,400
+     - -69.1 (FF)
+     -
+     -
+     -
+   * - ``top-cts-trunk``
+     - top
+     - clock tree
+     - 17.3
+     - 0
+     - 7.5 (FF)
+     -
+     -
+     -
+   * - ``tile-route-first``
+     - tile
+     - sign-off
+     - -20.4
+     - -108
+     - 8.9
+     - 0
+     - 0
+     -
+   * - ``tile-signoff``
+     - tile
+     - sign-off
+     - -8.0
+     - -13.7
+     - 8.1
+     - 0
+     - 0
+     - 5,551
+   * - ``tile-eco-attempt``
+     - tile
+     - ECO, not kept
+     - -19.6
+     - -37.5
+     - 8.1 (FF)
+     -
+     - 0
+     -
 
 Bench and sign-off runs:
 
@@ -74,6 +119,12 @@ Bench and sign-off runs:
    * - ``bench-row-cycles``
      - workload throughput
      - 514 cycles a row, then 512 after the trace buffer change
+   * - ``checks-bad-inputs``
+     - each project check on an input made to fail it
+     - every one fails as it should
    * - ``mutants-first``
      - ``signoff run signoff/fdtd_top.toml --only lock,design,bench,coverage,mutants``
      - all pass; 100% lines and branches; mutants caught above both bars, with six survivors listed in the record
+   * - ``tile-signoff``
+     - ``signoff run signoff/fdtd_tile.toml --record``
+     - 25 checks pass; setup misses by 8.0 ps on two endpoints
