@@ -72,4 +72,6 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-Open items are listed in `signoff/pending`.
+Misses against sign-off stand in `signoff/pending` with their figures: the top's cell count at synthesis, and the tile's setup at SS (-8.0 ps on two endpoints).
+The top's routing, GDS and sign-off run, the hand-off views of the top, flat timing across the hierarchy and the clock-pin slew at TT have not been run yet.
+The RTL is not frozen.
