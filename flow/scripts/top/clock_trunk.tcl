@@ -121,11 +121,12 @@ proc clock_gates_below {net} {
   return $found
 }
 
-# Splits each leaf net of the tree whose registers spread further than max_span um along either axis.
-# The tree builder left leaves up to 125 um long beside the memories' pin columns, whose registers then
-# saw 94 ps of clock slew at TT. Each further group of registers, no longer than max_span, gets a copy
-# of the leaf's buffer at its centre, fed from the leaf buffer's own input, so every register keeps the
-# same number of buffers ahead of it. Returns the number of buffers added.
+# Places every leaf buffer of the tree at the centre of its registers, and splits each leaf whose registers
+# spread further than max_span um along either axis. The tree builder left leaves up to 125 um long beside
+# the memories' pin columns, and leaf buffers up to 76 um from their registers, whose clock pins then saw
+# 94 ps of slew at TT. Each further group of registers, no longer than max_span, gets a copy of the leaf's
+# buffer at its centre, fed from the leaf buffer's own input, so every register keeps the same number of
+# buffers ahead of it. Returns the number of buffers added.
 proc clock_split_leaves {max_span} {
   set block [ord::get_db_block]
   set added 0
@@ -136,7 +137,8 @@ proc clock_split_leaves {max_span} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {![clock_is_register [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      if {![clock_is_register $inst] && !([clock_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
         set sinks {}
         break
       }
@@ -148,7 +150,6 @@ proc clock_split_leaves {max_span} {
     set ys [lmap sink $sinks {lindex $sink 1}]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($span_x, $span_y) <= $max_span} continue
 
     # Groups along the longer axis, then across it where the other axis is long too
     set axis [expr {$span_y > $span_x ? 1 : 0}]
@@ -161,15 +162,12 @@ proc clock_split_leaves {max_span} {
     }
     set input [[$driver findITerm A] getNet]
     set master [[$driver getMaster] getName]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [clock_centre [lindex $groups 0]] x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     foreach group [lrange $groups 1 end] {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $group {
-        set sum_x [expr {$sum_x + [lindex $sink 0]}]
-        set sum_y [expr {$sum_y + [lindex $sink 1]}]
-      }
-      set count [llength $group]
-      set new_net [clock_buffer [$driver getName]_split$added [expr {$sum_x / $count}] [expr {$sum_y / $count}] $input $master]
+      lassign [clock_centre $group] x y
+      set new_net [clock_buffer [$driver getName]_split$added $x $y $input $master]
       foreach sink $group {
         set iterm [lindex $sink 2]
         $iterm disconnect
@@ -179,6 +177,17 @@ proc clock_split_leaves {max_span} {
     }
   }
   return $added
+}
+
+# Mean position of sinks given as x, y and pin
+proc clock_centre {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
 # Runs of sinks, sorted along axis, each no longer than max_span
