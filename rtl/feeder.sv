@@ -161,10 +161,23 @@ module feeder
       .incoming(incoming),
       .window(window[b])
     );
-
-    // A bank never reads and writes back in one cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_bank[b] && read_bank_d3[b]));
   end
+
+`ifndef SYNTHESIS
+  // The bank check holds from the first reset on. Before it the registers, and in a gate-level top the reset
+  // pipeline, start unknown, so a flag with a start value holds it off until a reset has been seen.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A bank never reads and writes back in one cycle
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_bank[b] && read_bank_d3[b]));
+  end
+`endif
 
   // Window registers, sent in read order
   always_ff @(posedge clk) begin

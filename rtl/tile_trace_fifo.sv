@@ -68,8 +68,19 @@ module tile_trace_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it the registers start unknown, and in a gate-level top so does
+  // the reset that its pipeline brings here, so a flag with a start value holds them off until a reset has been seen.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The stall enable leaves room for every push, and the second record never comes alone.
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, count} + {3'b0, push_first} + {3'b0, push_second} <= 4'(DEPTH) + {3'b0, pop});
-  assert property (@(posedge clk) disable iff (!rst_n) push_first || !push_second);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) {1'b0, count} + {3'b0, push_first} + {3'b0, push_second} <= 4'(DEPTH) + {3'b0, pop});
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_first || !push_second);
+`endif
 
 endmodule

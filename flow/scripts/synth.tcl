@@ -23,7 +23,7 @@ foreach lib [concat $::env(LIBS_SS) $extra_libs] {
 }
 
 # Elaboration, package first
-set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions -D SYNTHESIS]
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
