@@ -21,9 +21,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The flow holds inputs to a hold budget 15 ps earlier than the specification's 0. This session loads the
+# slow and the fast corner together, and at_mean_arrival then takes the register nearest the mean at both;
+# sign-off takes it at each corner alone. On the second routed top the two stood 12.3 ps apart at FF
+# (flow: a capture-gated feeder register at 312.6 ps, sign-off: an input-buffer register at 300.2 ps),
+# and hold into the ingest port buffer read +6.2 ps here and -6.1 ps at sign-off.
+set input_hold_margin 15
 set stream_inputs [get_ports {in_valid in_data[*] in_tag out_ready trc_ready rst_n}]
 set_input_delay {*}$outside -max 376 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $stream_inputs
 
 set stream_outputs [get_ports {out_valid out_data[*] in_ready}]
 set_output_delay {*}$outside -max 423 $stream_outputs
@@ -36,7 +42,7 @@ set_output_delay {*}$outside -min 0 $trace_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 376 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $scan_inputs
 set_output_delay {*}$outside -max 423 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
