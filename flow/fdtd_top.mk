@@ -73,6 +73,7 @@ fdtd_top.SUPPLY_PIN_LAYER := M9
 fdtd_top.pdn.RAIL_PITCH_UM := 0.54
 fdtd_top.pdn.M5_STRAP_PITCH_UM := 10.8
 fdtd_top.pdn.RAM_STRAP_PITCH_UM := 4.32
+fdtd_top.pdn.QUEUE_STRAP_PITCH_UM := 1.08
 fdtd_top.pdn.TILE_STRAP_PITCH_UM := 10.88
 fdtd_top.pdn.TOP_STRAP_WIDTH_UM := 1.6
 fdtd_top.pdn.TOP_STRAP_PITCH_UM := 10.8

@@ -40,11 +40,21 @@ set row_height [um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight
 set halo [expr {$::env(MACRO_HALO_UM) - $row_height}]
 
 # Memories, M5 straps across their M4 supply pins
-set rams [list $::env(WORD_RAM_MASTER) $::env(OLD_WORD_RAM_MASTER) $::env(QUEUE_MASTER)]
+set rams [list $::env(WORD_RAM_MASTER) $::env(OLD_WORD_RAM_MASTER)]
 define_pdn_grid -name rams -macro -cells $rams -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(RAM_STRAP_PITCH_UM) -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
+
+# The trace queue's memory draws 6.7 mW at sign-off (5.9 from the workload and the 0.8 that the specification
+# adds) on 8.4 um of width, where the memories' pitch left two straps of each net and the drop reached 4.7%
+# at it (2.1% elsewhere). Its own grid puts a strap pair every QUEUE_STRAP_PITCH_UM, so that each M8 strap
+# across it lands on about four times as many stacks.
+define_pdn_grid -name queue -macro -cells [list $::env(QUEUE_MASTER)] -voltage_domains CORE \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(QUEUE_STRAP_PITCH_UM) -offset 0.5
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 
 # Tiles, M7 straps across their M6 supply pins
 define_pdn_grid -name tiles -macro -cells [list $::env(TILE_MASTER)] -voltage_domains CORE \
