@@ -271,7 +271,12 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
       if {[$box isVia]} {
-        set layer [[$box getBlockVia] getTopLayer]
+        # A generated via belongs to the block, a fixed one (one M4-M5 cut of the trace queue's grid) to the technology
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [$via getTopLayer]
       }
       if {[$layer getRoutingLevel] > $limit} {
         incr over
