@@ -152,6 +152,15 @@ Overflow and DRC counts are empty where the run stopped before routing.
      - 0
      - 50,870 routing and 42,302 DRC markers from the ECO's lost patches, 23 GDS shapes missing
      - 10,558 (top's cells)
+   * - ``top-signoff-third``
+     - top
+     - sign-off
+     - 12.8
+     - 0
+     - 5.3 (SS)
+     - 0
+     - 0
+     - 10,556 (top's cells)
 
 Bench and sign-off runs:
 
@@ -182,6 +191,9 @@ Bench and sign-off runs:
    * - ``top-signoff-second``
      - ``signoff run signoff/fdtd_top.toml --record``
      - 18 checks pass; the grid's DRC, LVS shorts, equiv, rtl and the memory stacks' spacing are fixed; hold (-6.1 ps), clock-pin slew (65.2 ps), one slew, port skew, drop (4.7%), and routing and DRC from the ECO's lost patches are missed, each in ``signoff/pending``
+   * - ``top-signoff-third``
+     - ``signoff run signoff/fdtd_top.toml --record``
+     - 20 checks pass, and routing, drc, lvs, slack, clocks and electrical fail only on their stale pending rows: hold +5.3 ps, clock-pin slew 37.2 ps at TT, no routing or DRC marker; drop (2.86%) and size stay open; levels waits for the tile's run after its assertion change (``runs/top-signoff-third.rst``)
    * - ``checks-targets``
      - SLVT share, register file share and outline on final databases
      - pass on the routed tile and the placed top; each fails on its bad input
