@@ -8,32 +8,32 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 The design is **not signed off**.
 The tile signs off: `signoff run signoff/fdtd_tile.toml` gives SIGNOFF PASS with setup +14.9 ps and hold +8.8 ps (run `tile-signoff-booth`).
-The top is routed and has a GDS with the tiles' layouts merged in, and its sign-off run lists the misses in `signoff/pending` (run `top-signoff-second`).
+The top is routed and has a GDS with the tiles' layouts merged in; its sign-off run (`top-signoff-third`) meets timing, routing, DRC and LVS, and lists what is still missed, the drop and the cell count, in `signoff/pending`.
 
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`.
 Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan flops and clock gates, on layouts extracted by sign-off.
-The top's figures come from its second routed layout (`top-signoff-second`, commit `8e0f087`), whose ECO stage lost the router's patches; that is fixed in the stage but the layout has not been routed again.
+The top's figures come from its third routed layout (`top-signoff-third`, built from commit `670b35d`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | tile-signoff-booth |
-| Clock, top | 941 ps | setup +41.8 ps at SS; hold -6.1 ps at FF on 241 endpoints, -6.5 ps at TT, -5.3 ps at SS | top-signoff-second (missed) |
-| Flat timing across the hierarchy | met at SS and FF in both modes | hold -5.9 ps at FF in `func`, -9.4 ps in `shift` | top-signoff-second (missed) |
+| Clock, top | 941 ps | setup +12.8 ps at SS; hold +5.3 ps at SS, +5.7 ps at FF, +13.8 ps at TT, both modes | top-signoff-third |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup +13.1 ps at SS, hold +5.2 ps at SS and +0.8 ps at FF, both modes | top-signoff-third |
 | Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles |
 | Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized with Booth multiplies | tile-signoff-booth |
-| Top's own cells | 16,000 planned, 32,000 locked (48,000 at synthesis) | 51,668 without buffers and ties | top-signoff-second (missed) |
+| Top's own cells | 16,000 planned, 32,000 locked (48,000 at synthesis) | 51,668 without buffers and ties | top-signoff-third (missed) |
 | Tile utilization | 54% | 54.0% of synthesized cells with scan flops; 60.9% placed with the tree and repair buffers | tile-signoff-booth |
-| Top outline | about 2.5:1, long side north (2.25 to 2.75) | 726.0 x 315.9 um, 2.30:1 | top-signoff-second |
+| Top outline | about 2.5:1, long side north (2.25 to 2.75) | 726.0 x 315.9 um, 2.30:1 | top-signoff-third |
 | Channels between tiles | at most 12 um | 7.86 um | top-signoff-first |
-| SLVT share at each level | at most 32% | tile 17.9%, top 1.2% | checks-targets, top-signoff-second |
+| SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (839 of 69,860 cells) | checks-targets, top-signoff-third |
 | Register file and read muxes | at most 30% of tile cell area | 8.0% | checks-targets |
 | Ports on the north edge in the bridge's order | all | all 538 | top-signoff-first |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.36% at 20.1 mW; top 4.7% on VDD and 3.3% on VSS at 119 bumps, worst at the trace queue's memory, up to 2.1% elsewhere | tile-signoff-booth, top-signoff-second (missed) |
-| DRC, LVS, routing | no error | tile clean; top: grid clean, no short, but 50,870 routing and 42,302 DRC markers and 23 shapes missing from the GDS, all from the ECO's lost patches | tile-signoff-booth, top-signoff-second (missed) |
-| Clock skew and insertion | register spread within 47 ps of each level's mean | tile 38 ps; the top's latest register 57.4 ps after the mean at SS; clock-pin slew 65.2 ps at TT against 60 | top-signoff-second (missed) |
-| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,135 flops, each headed by its tile, shift on the final netlists | tile-signoff-booth, top-signoff-second |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.36% at 20.1 mW; top 2.86% on VDD at the trace queue's memory and 2.16% on VSS, at 119 bumps, 386.0 mW | tile-signoff-booth, top-signoff-third (missed) |
+| DRC, LVS, routing | no error | tile clean; top: no routing or DRC marker (468 windows), no short, no shape missing from the GDS | tile-signoff-booth, top-signoff-third |
+| Clock skew and insertion | register spread within 47 ps of each level's mean | tile 38 ps; top port registers within 41.7 ps (sign-off); the top's latest register, a capture-gated word register, 74.9 ps after the mean at SS; clock-pin slew 37.2 ps at TT against 60 | top-signoff-third (flat check missed) |
+| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,135 flops, each headed by its tile, shift on the final netlists | tile-signoff-booth, top-signoff-third |
 | Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | checks-bad-inputs |
 
 
@@ -85,13 +85,11 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause; the top's come from its second routed layout (`top-signoff-second`).
+Every miss stands in `signoff/pending` with its figure and cause; the top's come from its third routed layout (`top-signoff-third`).
 
-* The top's ECO stage wrote its database after the closing extraction, which drops the router's patches, and that left the routing, DRC and LVS misses. The stage now writes each checkpoint before it extracts; the next top build routes again with it.
-* Hold at every corner (-6.1 ps at FF, mostly at the ingest port buffer's inputs), one slew of 334 ps, one port register 51 ps from the mean, and the clock-pin slew at TT (65.2 ps), whose cause is leaf buffers that the tree builder leaves far from their registers. Moving them was written and tried on the first top's tree, then held back so that the committed scripts rebuild this layout (`runs/top-signoff-second.rst`).
-* Drop at the trace queue's memory (4.7%), which needs a memory grid of its own.
-* The gate-level runs stop on a tile assertion before the tile has seen its reset. A flag that holds the assertions off until the first reset passed every gate-level run in a trial, and waits for the tile's next build, since it changes the tile's synthesized netlist.
+* Drop at the top: 2.86% on VDD at the trace queue's memory, whose own M5 grid took it from 4.75%, and 2.16% on VSS elsewhere, against 2%. The M8 and M9 mesh needs more metal or the memory more stacks.
 * The top's own logic is 51,668 cells against 48,000 at synthesis.
+* The flat check's clock limits: the top's latest register, a capture-gated word register of slot 0's feeder, stands 74.9 ps after the mean at SS against 47 ps, and tile 4's registers 10.3 ps after the top's mean at FF against 10 ps. Sign-off's own clock checks (slew, port skew) pass.
 * Seven mutants survive, above both bars. The two reset survivors (a reset while a record waits in the trace queue, and while a frame-done pulse is in flight) change nothing that the specification defines, which `runs/mutants-first.rst` shows by simulation, so they get no new run.
 * No SDC sets a clock-path transition limit, so there is no project script for clock-pin slew; sign-off's clocks check measures it at TT.
 
@@ -99,4 +97,4 @@ Every miss stands in `signoff/pending` with its figure and cause; the top's come
 
 The RTL is frozen at commit `f0ba163` (the shared frame counter), after the tile's last change (each lane's own copy of `d`, `d8e929d`) that the tile's sign-off report called for.
 Later RTL changes need a reason from a report, a review or a failing test.
-The scan order at the top was fixed in the flow, with each tile heading its chain as the RTL connects it. The tile's trace-buffer assertion and the feeder's assertion are the first reason for an RTL change (the gate-level runs), which waits for the tile's next build.
+The scan order at the top was fixed in the flow, with each tile heading its chain as the RTL connects it. After the freeze, the gate-level runs (sign-off's gatesim, every run stopped at 1 ns) called for one change: the tile's trace-buffer assertions and the feeder's assertion wait for a first reset, by a flag inside their `ifndef SYNTHESIS` block (`60294b4`). Yosys defines `SYNTHESIS`, and both levels' synthesized netlists are byte-identical with the frozen ones.
