@@ -194,6 +194,9 @@ Bench and sign-off runs:
    * - ``top-signoff-third``
      - ``signoff run signoff/fdtd_top.toml --record``
      - 20 checks pass, and routing, drc, lvs, slack, clocks and electrical fail only on their stale pending rows: hold +5.3 ps, clock-pin slew 37.2 ps at TT, no routing or DRC marker; drop (2.86%) and size stay open; levels waits for the tile's run after its assertion change (``runs/top-signoff-third.rst``)
+   * - ``top-confirm-third``
+     - ``signoff run signoff/fdtd_top.toml --only levels,slack,clocks,electrical,lvs,routing,drc``, without the stale rows
+     - all seven pass on the third routed top; size and ir stay open
    * - ``tile-signoff-flag``
      - ``signoff run signoff/fdtd_tile.toml --record``, after the assertion flag in the trace buffer
      - SIGNOFF PASS, all 26 applicable checks, the same figures as ``tile-signoff-booth`` (the netlist and layout are unchanged)

@@ -121,3 +121,9 @@ Still missed, each in ``signoff/pending``:
 * Drop: the trace queue's memory is at 2.86%, the rest of the die up to 2.16% on VSS; the mesh itself, not only the memory grid, needs more metal for 2%.
 * Size: 51,668 cells against 48,000, as before.
 * The clock-arrival limits of the flat check, from gated branches that the tree builder does not balance.
+
+Confirmation without the stale rows
+-----------------------------------
+
+With those rows removed from ``signoff/pending`` and the tile signed off again (run ``tile-signoff-flag``), ``signoff run signoff/fdtd_top.toml --only levels,slack,clocks,electrical,lvs,routing,drc --out build/signoff/top_confirm -j 8`` on the same layout passed all seven (45 minutes): slack 36 of 36, clocks 10 of 10, electrical 13 of 13, lvs 7 of 7, routing 6 of 6, drc 3 of 3, levels 1 of 1.
+Of the full run's checks, only size and ir are then open, both listed in ``signoff/pending``.

@@ -8,7 +8,7 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 The design is **not signed off**.
 The tile signs off: `signoff run signoff/fdtd_tile.toml` gives SIGNOFF PASS with setup +14.9 ps and hold +8.8 ps (run `tile-signoff-booth`, and again after the assertion change, run `tile-signoff-flag`).
-The top is routed and has a GDS with the tiles' layouts merged in; its sign-off run (`top-signoff-third`) meets timing, routing, DRC and LVS, and lists what is still missed, the drop and the cell count, in `signoff/pending`.
+The top is routed and has a GDS with the tiles' layouts merged in; its sign-off runs (`top-signoff-third`, `top-confirm-third`) meet timing, clocks, routing, DRC and LVS, and leave two checks open, the drop and the cell count, both listed in `signoff/pending`.
 
 ## Targets and results
 
