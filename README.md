@@ -91,6 +91,7 @@ Every miss stands in `signoff/pending` with its figure and cause; the top's come
 * The top's own logic is 51,668 cells against 48,000 at synthesis.
 * The flat check's clock limits: the top's latest register, a capture-gated word register of slot 0's feeder, stands 74.9 ps after the mean at SS against 47 ps, and tile 4's registers 10.3 ps after the top's mean at FF against 10 ps. Sign-off's own clock checks (slew, port skew) pass.
 * Seven mutants survive, above both bars. The two reset survivors (a reset while a record waits in the trace queue, and while a frame-done pulse is in flight) change nothing that the specification defines, which `runs/mutants-first.rst` shows by simulation, so they get no new run.
+* The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * No SDC sets a clock-path transition limit, so there is no project script for clock-pin slew; sign-off's clocks check measures it at TT.
 
 ## RTL freeze
