@@ -61,6 +61,16 @@ The top, ``fdtd_top``, holds everything else: the input registers and the config
 The line-buffer word, the bank layout and the window are all built around a column pair, so the value is fixed by the layout rather than being a free parameter.
 One lane would need 1,048,576 cycles for a 1,024 x 1,024 slice before the fill, about twice the throughput limit, and three lanes need more line-buffer bandwidth than the 33 macros give.
 
+Size
+====
+
+The tile was planned at 27,000 cells and synthesizes to about 32,000.
+The top's own logic was planned at 16,000 cells, and its first synthesis with two lanes gave 55,126 (run ``top-wide``), so the top's estimate is now 55,000 and its limit twice that, 110,000.
+The first estimate left out two things.
+Each feeder keeps its word registers in flops (1,433 a feeder, so about 11,500 in the top), and ASAP7's scan flops have only a QN output, so synthesis puts an inverter behind most of them (about 9,900 in the top).
+Sign-off counts 51,668 cells in the routed top, leaving out buffers and ties.
+The inverters could be folded into the logic that reads the flops, which is area recovery for a later revision and is not done in this one.
+
 Numbers and the update
 ======================
 

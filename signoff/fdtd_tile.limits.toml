@@ -26,3 +26,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: the core sized for 54% utilization, plus its margins
+[[goal]]
+figure = "die_area_um2"
+max = 9900

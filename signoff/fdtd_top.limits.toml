@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# Twice the top's own 55,000 cells at its first synthesis with two lanes.
+# The first estimate of 16,000 left out the line buffers' word registers.
+cells = 110000
 
 # Functional clock
 [[timing.clock]]
@@ -67,3 +68,8 @@ macro_mw.fakeregfile_64x64 = 0.8
 figure = "slice_cycles"
 value = "1024 * bench_row_cycles + bench_fill_cycles"
 max = 535000
+
+# Outline at RTL freeze: eight slots under the north strip, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 230000
