@@ -544,19 +544,19 @@ Bump sites
 The bump map is the chip's.
 Until the chip fixes it, the top is signed off against the map below, which is the block's own assumption.
 
-The top's mesh runs VDD and VSS straps in pairs, 1.6 um wide with their centres 3.2 um apart, at a pitch of 10.8 um on M9 (running north to south) and on M8 (running east to west).
-We place 15 um square micro-bumps at 43.2 um both ways, four strap pitches, so every pad is centred on the crossing of an M9 pair and an M8 pair.
-A pad then covers one M9 strap of each net and is joined only to the strap of its own net.
+The top's mesh runs VDD and VSS straps in pairs, 1.6 um wide with their centres 2.6 um apart, at a pitch of 5.4 um on M9 (running north to south) and on M8 (running east to west).
+We place 15 um square micro-bumps at 43.2 um both ways, eight strap pitches, so every pad is centred on the crossing of an M9 pair and an M8 pair.
+A pad then covers three M9 straps of each net and is joined only to those of its own net.
 VDD and VSS alternate in a checkerboard with VDD at the south-west corner, so each net has one pad per 3,730 um2 and its nearest pads of the same net are 61 um away on the diagonals.
 
-Columns use every fourth M9 pair whose pad lies wholly inside the die, starting from whichever of the first four pairs gives the most pads, and on a tie the array nearer the middle of the die.
+Columns use every eighth M9 pair whose pad lies wholly inside the die, starting from whichever of the first eight pairs gives the most pads, and on a tie the array nearer the middle of the die.
 Rows follow the same rule on the M8 pairs.
 On the present grid this gives 17 columns at ``x = 17.48 + 43.2 i`` um and 7 rows at ``y = 28.22 + 43.2 j`` um, which is 119 pads, 60 of VDD and 59 of VSS.
 The west column is 17.5 um from the die edge and the east column 17.3 um.
 With the mesh at 21.6 um, as first built, only 16 columns fitted, the east one 50 um from the edge, and the routed top's worst drop lay at the trace queue's memory in that margin (run ``top-signoff-first``); the finer mesh places a pair where a 17th column fits.
 
 M9 is thin (0.4 ohm a square, 0.25 ohm per um along a 1.6 um strap), so a single feed point in the middle of a pad overstates the drop.
-Each pad is therefore modelled as five points on its own net's M9 strap, 3.5 um apart along the middle 14 um of the pad.
+Each pad is therefore modelled as five points on each of its own net's M9 straps under it, 3.5 um apart along the middle 14 um of the pad.
 ``signoff/bumps.py`` reads the straps from the top's database, places the pads by this rule and writes the points as the ``[power]`` sources of the drop check.
 It stops with an error when a pad covers no strap of its net, so a changed grid cannot silently move the feed.
 
@@ -567,7 +567,7 @@ The tiles draw about 8 x 20 = 160 mW and the memories 16 x 3 + 16 x 2 + 0.8 = 80
 With 60 to 120 mW for the top's own logic, the block draws 300 to 360 mW, which is about 0.47 A at 0.7 V for 330 mW, or 1.5 W/mm2 over the die.
 Each pad then carries about 8.4 mA.
 
-With the first mesh, one net had 1.6 um of strap in every 21.6 um on each layer, so it behaved as a sheet of 0.4 x 21.6 / 1.6 = 5.4 ohm a square; the present mesh halves that to 2.7 ohm a square.
+With the first mesh, one net had 1.6 um of strap in every 21.6 um on each layer, so it behaved as a sheet of 0.4 x 21.6 / 1.6 = 5.4 ohm a square; the 10.8 um mesh halved that to 2.7 ohm a square, and the present one with twice the metal to 1.35.
 If a pad's current spreads radially from the pad's edge (7.5 um) to the edge of its own share of the die (a disc of 34.5 um radius), the drop is about::
 
     I Rs / (2 pi) * (ln(R / r) - (1 - r^2 / R^2) / 2) = 8.4 mA * 5.4 / (2 pi) * 1.05 = 7.6 mV
@@ -607,6 +607,34 @@ That row drew its current along the rails from the channels between tiles.
 The grid's halo around the blocks is now one row smaller than the placement halo, so the straps reach that rail.
 The pitch is already at the fine end of micro-bump practice, so when the first routed top missed its 2% (10.3%, run ``top-signoff-first``), the M8 and M9 straps were strengthened rather than the pitch made finer: their pitch went from 21.6 to 10.8 um.
 These figures come from estimated power and an unrouted grid, and only the drop check on the routed top is signed off.
+
+At 10.8 um the third routed top still dropped 2.86% on VDD at the trace queue's memory and 2.16% on VSS beside a memory clock buffer of slot 2 (run ``top-signoff-third``).
+Its drop map, read layer by layer, showed where the voltage went.
+At the memory, 14 mV was lost in the mesh between the bumps and the east end, 5 mV in the stacks from M8 down to the memory's M5 straps, and 0.4 mV from M5 into its M4 pins.
+At the clock buffer, M5 was only 7 mV down, and the other 8 mV was lost along the M1 and M2 rails, because the buffer sat up to 5 um from the nearest M5 strap.
+The same rails lost 4 to 5 mV in the band between the memories and the tiles.
+The mesh now has a pair every 5.4 um with the pair's straps 1.0 um apart, which doubles the metal on M8 and M9 and the stacks into each memory, and the core's M5 straps are 5.4 um apart, so no cell is more than 2.7 um of rail from a strap.
+The bump columns and rows stay where they were.
+
+The project's own estimate (``make fdtd_top-drop``) runs PDNSim on any checkpoint of the top with the same bump points, the platform's layer resistances (M8 and M9 taking M7's sheet resistance), each instance's power from the top's last sign-off power table, each memory's figure above and each tile's own sign-off power.
+On the third routed top it gives the sign-off figures exactly (2.86% and 2.16%), and it writes a drop map for each layer.
+The grids below were compared with it on the same clock-tree database (run ``top-drop-mesh``).
+
+.. list-table:: Drop estimate on the clock-tree database, 386 mW
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+   * - mesh 10.8 um, M5 10.8 um (the third routed top)
+     - 20.0 mV (2.86%)
+     - 15.1 mV (2.16%)
+   * - mesh 5.4 um, M5 10.8 um
+     - 10.3 mV (1.47%)
+     - 11.4 mV (1.63%)
+   * - mesh 5.4 um, M5 5.4 um
+     - 8.8 mV (1.26%)
+     - 7.3 mV (1.04%)
 
 Timing budgets
 ==============

@@ -67,16 +67,20 @@ fdtd_top.pins.PIN_PITCH_UM := 0.576
 fdtd_top.pins.PIN_EDGE_MARGIN_UM := 8
 fdtd_top.pins.PIN_LIST_FILES := flow/scripts/pin_lists.tcl
 
-# Power grid
+# Power grid. The mesh pitch of 10.8 um left the east end 2.9% down, 14 mV of it in the mesh, and the
+# memory clock buffers lost 8 mV along the rails to M5 straps 10.8 um apart (run top-drop-mesh).
 fdtd_top.MAX_SUPPLY_LAYER := M9
 fdtd_top.SUPPLY_PIN_LAYER := M9
 fdtd_top.pdn.RAIL_PITCH_UM := 0.54
-fdtd_top.pdn.M5_STRAP_PITCH_UM := 10.8
+fdtd_top.pdn.M5_STRAP_PITCH_UM := 5.4
 fdtd_top.pdn.RAM_STRAP_PITCH_UM := 4.32
 fdtd_top.pdn.QUEUE_STRAP_PITCH_UM := 1.08
 fdtd_top.pdn.TILE_STRAP_PITCH_UM := 10.88
 fdtd_top.pdn.TOP_STRAP_WIDTH_UM := 1.6
-fdtd_top.pdn.TOP_STRAP_PITCH_UM := 10.8
+fdtd_top.pdn.TOP_STRAP_SPACING_UM := 1.0
+fdtd_top.pdn.TOP_STRAP_PITCH_UM := 5.4
+# The first M9 pair's centre, from the core's west edge, which puts the bump columns where they were first drawn
+fdtd_top.pdn.M9_PAIR_CENTRE_UM := 6.4
 
 # Global placement
 fdtd_top.gplace.PLACE_DENSITY := 0.55
@@ -99,6 +103,10 @@ fdtd_top.cts.TRUNK_SCRIPT_FILES := flow/scripts/top/clock_trunk.tcl
 fdtd_top.cts.CLOCK_MAX_RUN_UM := 100
 fdtd_top.cts.CLOCK_REACH_UM := 100
 fdtd_top.cts.CLOCK_RAM_LEAD_PS := 75
+# Two buffers ahead of every register tap, which the capture gates hang on
+fdtd_top.cts.CLOCK_TAP_LADDER := 2
+# Half the M5 clock wire's resistance times its capacitance (19.3 ohm and 0.172 fF a micron)
+fdtd_top.cts.CLOCK_WIRE_PS_PER_UM2 := 0.0017
 # Longest run of registers on one leaf of the tree, as wide as the tree builder's clusters
 fdtd_top.cts.CLOCK_LEAF_SPAN_UM := 30
 

@@ -170,7 +170,10 @@ proc stage_delay {corner} {
 set stage [stage_delay SS]
 puts [format "buffer stage %.1f ps at SS" $stage]
 
-# Ungated registers of each tap to the latest tap's mean, by whole buffers ahead of the tap, in two rounds
+# Ungated registers of each tap to the latest tap's mean, by whole buffers ahead of the tap, in two rounds.
+# The first round also puts CLOCK_TAP_LADDER buffers ahead of every tap. A feeder's capture gate sits
+# about 80 um below its tap with a branch about 20 ps deeper than the ungated registers', so it needs a
+# net one or two stages ahead of the tap at the tap itself, and the ladder gives it one.
 set tap_buffers [lmap net $tap_nets {clock_driver $net}]
 set delays 0
 foreach round {1 2} {
@@ -182,6 +185,9 @@ foreach round {1 2} {
   set lines {}
   foreach net $tap_nets buffer $tap_buffers arrival $tap_means {
     set count [expr {int(round(($target - $arrival) / $stage))}]
+    if {$round == 1} {
+      incr count $::env(CLOCK_TAP_LADDER)
+    }
     lappend lines [format "round %d %-28s %7.1f ps, %d buffers" $round [$net getName] $arrival $count]
     clock_delay clkbuf_tap_delay$delays $count [list [$buffer findITerm A]]
     incr delays
@@ -212,13 +218,17 @@ proc candidate_nets {} {
   return $found
 }
 
-# The latest candidate within reach that arrives lead ahead of the time wanted, or up to slack later
+# The latest candidate within reach that arrives lead ahead of the time wanted, or up to slack later.
+# A candidate's arrival counts the wire from its driver, which a far net adds as a square of the length.
+# Without it a gate of slot 0 was hung on a net 220 um away and came in 94 ps late.
 proc hang_net {candidates x y wanted lead reach slack} {
   set best ""
   set best_arrival -1e9
   foreach candidate $candidates {
     lassign $candidate net net_x net_y arrival
-    if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance > $reach} continue
+    set arrival [expr {$arrival + $::env(CLOCK_WIRE_PS_PER_UM2) * $distance * $distance}]
     if {$arrival <= $wanted - $lead + $slack && $arrival > $best_arrival} {
       set best $net
       set best_arrival $arrival
@@ -263,6 +273,7 @@ foreach inst $gates {
 }
 foreach round {2 3} {
   estimate_parasitics -placement
+  set candidates [candidate_nets]
   foreach inst $gates {
     set error [expr {[mean_arrival [clock_registers [[$inst findITerm GCLK] getNet]] SS] - $target}]
     if {abs($error) < $stage / 2.0} continue
@@ -273,6 +284,11 @@ foreach round {2 3} {
     lappend lines [format "round %d %-55s late %6.1f ps, %s" $round [$inst getName] $error $line]
   }
 }
+estimate_parasitics -placement
+foreach inst $gates {
+  set error [expr {[mean_arrival [clock_registers [[$inst findITerm GCLK] getNet]] SS] - $target}]
+  lappend lines [format "left    %-55s late %6.1f ps" [$inst getName] $error]
+}
 report_to cts_gate_balance.txt puts [join $lines \n]
 estimate_parasitics -placement
 
@@ -280,6 +296,7 @@ estimate_parasitics -placement
 # macros' 50 ps hold time at FF, where the registers' clock-to-output is shortest, which saves a chain
 # of hold buffers on every data input. Their inputs have most of a cycle to spare.
 set ram_lead $::env(CLOCK_RAM_LEAD_PS)
+set candidates [candidate_nets]
 set lines {}
 set entries [dict create]
 foreach iterm $ram_pins {
@@ -296,6 +313,7 @@ foreach iterm $ram_pins {
 }
 foreach round {2 3} {
   estimate_parasitics -placement
+  set candidates [candidate_nets]
   foreach iterm $ram_pins {
     set error [expr {[mean_arrival [list $iterm] SS] - ($target - $ram_lead)}]
     if {abs($error) < $stage / 2.0} continue

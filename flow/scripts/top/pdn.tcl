@@ -12,6 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rows, M5 straps and the mesh, which carries the supply pins
 set mesh_width $::env(TOP_STRAP_WIDTH_UM)
+set mesh_spacing $::env(TOP_STRAP_SPACING_UM)
 set mesh_pitch $::env(TOP_STRAP_PITCH_UM)
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $::env(RAIL_PITCH_UM) -offset 0 -followpins
@@ -19,10 +20,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $::env(RAIL_PITCH_UM) -o
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH_UM) -offset 1.5
 
 # One M8 pair runs along the middle of the north strip, so the strip's straps reach the mesh.
-set strip_pair_y [expr {$core_y1 - ($::env(STRIP_HEIGHT_UM) + 3 * $mesh_width) / 2.0}]
+set strip_pair_y [expr {$core_y1 - ($::env(STRIP_HEIGHT_UM) + 2 * $mesh_width + $mesh_spacing) / 2.0}]
 set m8_offset [expr {fmod($strip_pair_y - $core_y0, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
+set m9_offset [expr {$::env(M9_PAIR_CENTRE_UM) - $mesh_width - $mesh_spacing / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
