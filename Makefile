@@ -28,6 +28,7 @@ include signoff/checks/checks.mk
 include signoff/checks/targets.mk
 include signoff/checks/flat.mk
 include flow/handoff/handoff.mk
+include flow/drop/drop.mk
 
 # Checks of every landing; sign-off's function checks run beside the flow
 ci: model-test cases-check ram-test reset-x-check
@@ -56,25 +57,37 @@ pictures: $(flow_last.fdtd_tile) $(flow_last.fdtd_top)
 	env INPUT=$(flow_last.fdtd_top) OUTPUT=doc/images/fdtd_top_routed.png WIDTH_PX=900 \
 	  xvfb-run -a $(flow_openroad_gui) $(FLOW_SCRIPTS)/picture.tcl > /dev/null 2>&1
 
-# Whole sign-off of every level from a clean checkout, tile first; it takes hours.
-# Each check runs even when an earlier one fails, and the target fails at the end with the list of failures.
-SIGNOFF_CHECKS := reset-x-check fdtd_tile-check targets-tile scan-check-tile signoff-tile \
-  fdtd_top-check targets-top scan-check-top fdtd_tile-handoff fdtd_top-handoff flat-checks signoff-top
+# Whole sign-off of every level from a clean checkout; it takes hours. The tile's checks run beside the
+# top's flow. Each check runs even when an earlier one fails, and the target fails at the end with the
+# list of failures.
+SIGNOFF_TILE_CHECKS := reset-x-check fdtd_tile-check targets-tile scan-check-tile signoff-tile
+SIGNOFF_TOP_CHECKS := fdtd_top-check targets-top scan-check-top fdtd_tile-handoff fdtd_top-handoff flat-checks signoff-top
+SIGNOFF_TOP_JOBS ?= 12
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-tile-checks signoff-top-checks
 signoff:
 	$(MAKE) fdtd_tile-final fdtd_tile-views
-	$(MAKE) fdtd_top-final
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	rm -f $(FLOW_BUILD)/signoff-failed.*
+	$(MAKE) -j 2 --output-sync=recurse signoff-tile-checks signoff-top-checks
+	@failed="$$(cat $(FLOW_BUILD)/signoff-failed.* 2>/dev/null | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAILED: $$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASSED: $(SIGNOFF_TILE_CHECKS) $(SIGNOFF_TOP_CHECKS)"
+
+# One level's checks in order, each failure listed in signoff-failed.LEVEL
+signoff_run_checks = for check in $(1); do \
 	  $(MAKE) $$check CHECK_STAGE=place SCAN_TILE_DB=$(flow_last.fdtd_tile) SCAN_TOP_DB=$(flow_last.fdtd_top) \
-	    || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAILED:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASSED: $(SIGNOFF_CHECKS)"
+	    || echo $$check >> $(FLOW_BUILD)/signoff-failed.$(2); \
+	done
+
+signoff-tile-checks:
+	@$(call signoff_run_checks,$(SIGNOFF_TILE_CHECKS),tile)
+
+signoff-top-checks:
+	$(MAKE) fdtd_top-final || { echo fdtd_top-final >> $(FLOW_BUILD)/signoff-failed.top; exit 0; }
+	@$(call signoff_run_checks,$(SIGNOFF_TOP_CHECKS),top)
 
 signoff-tile:
-	signoff run signoff/fdtd_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fdtd_tile.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/fdtd_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fdtd_top.toml --record -j $(SIGNOFF_TOP_JOBS)

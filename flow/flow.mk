@@ -67,9 +67,10 @@ flow_helpers.final := $(FLOW_SCRIPTS)/timing_reports.tcl
 define flow_stage
 $(FLOW_BUILD)/$(1)/stamps/$(notdir $(5)).hash: $(3) $(4) $(flow_helpers.$(2)) $(call flow_files,$(1),$(2)) flow-force
 	@mkdir -p $$(@D) $(dir $(5)) $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
-	@{ printf '%s\n' $(call flow_env,$(1),$(2)) NUM_THREADS=$(NUM_THREADS); \
-	   sha256sum $(3) $(FLOW_SCRIPTS)/common.tcl $(flow_helpers.$(2)) $(4) $(call flow_files,$(1),$(2)); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; \
+	{ printf '%s\n' $(call flow_env,$(1),$(2)) NUM_THREADS=$(NUM_THREADS); \
+	   sha256sum $(3) $(FLOW_SCRIPTS)/common.tcl $(flow_helpers.$(2)) $(4) $(call flow_files,$(1),$(2)); } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(5): $(FLOW_BUILD)/$(1)/stamps/$(notdir $(5)).hash
 	@echo "[$(1)] $(notdir $(5))"
