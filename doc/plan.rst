@@ -620,7 +620,7 @@ The project's own estimate (``make fdtd_top-drop``) runs PDNSim on any checkpoin
 On the third routed top it gives the sign-off figures exactly (2.86% and 2.16%), and it writes a drop map for each layer.
 The grids below were compared with it on the same clock-tree database (run ``top-drop-mesh``).
 
-.. list-table:: Drop estimate on the clock-tree database, 386 mW
+.. list-table:: Drop estimate on the clock-tree database, 385 mW
    :header-rows: 1
 
    * - Grid
@@ -630,11 +630,11 @@ The grids below were compared with it on the same clock-tree database (run ``top
      - 20.0 mV (2.86%)
      - 15.1 mV (2.16%)
    * - mesh 5.4 um, M5 10.8 um
-     - 10.3 mV (1.47%)
+     - 12.6 mV (1.80%)
      - 11.4 mV (1.63%)
    * - mesh 5.4 um, M5 5.4 um
      - 8.8 mV (1.26%)
-     - 7.3 mV (1.04%)
+     - 7.5 mV (1.08%)
 
 Timing budgets
 ==============
