@@ -161,6 +161,24 @@ Overflow and DRC counts are empty where the run stopped before routing.
      - 0
      - 0
      - 10,556 (top's cells)
+   * - ``top-cts-ladder``
+     - top
+     - clock tree, after repair
+     - 5.1
+     - 0
+     - 5.5 (FF)
+     -
+     -
+     -
+   * - ``top-drop-mesh``
+     - top
+     - global route (grid trials to the clock tree)
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Bench and sign-off runs:
 
