@@ -3,6 +3,7 @@ Grayling-FDTD interface
 =======================
 
 The block has one clock, one synchronous reset and three valid and ready streams: 256-bit input, 192-bit output and a 64-bit receiver trace.
+Every port and register is in the one ``clk`` domain, so the block has no clock-domain crossing.
 Every port sits on the north edge, where the fabric bridge abuts.
 The arithmetic, the frame rules and the reset timing referred to here are in the block plan (doc/plan.rst).
 
@@ -273,6 +274,8 @@ Where requests meet
      - ``in_ready`` is low for the beat until ``out_valid`` has carried the frame's last beat; the new values apply from the next frame, never to the one in flight
    * - first data beat after a configuration beat
      - held until the writes have reached every slot; the frame then uses every value written
+   * - any beat after a configuration beat
+     - ``in_ready`` is low at every rising edge after the one that took the configuration beat until it rises for the edge ``13 + n`` cycles later, where ``n`` is the beat's number of writes (3 for kind 0, 8 for kind 1 and 16 for kinds 2 and 3), unless a reset comes first
    * - next frame's first beat while a frame is in the chain
      - held like a configuration beat
    * - ``out_ready`` and ``trc_ready`` both low
