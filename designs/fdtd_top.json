@@ -60,7 +60,8 @@
       "+test=dense",
       "+test=reset_stall",
       "+test=reset_mid +seed=3",
-      "+test=reset_mid +seed=4"
+      "+test=reset_mid +seed=4",
+      "+test=reset_min"
     ],
     "timescale": "1ns/1ps"
   },

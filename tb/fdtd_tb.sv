@@ -14,6 +14,9 @@ module fdtd_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam int FULL_CYCLES = 1000;
 
+  // Cycles from a configuration beat to the next edge that can take a beat, by kind: 13 plus one for each write
+  localparam int CONFIG_HOLD [4] = '{16, 21, 29, 29};
+
   // Ports
   logic clk = 1'b1;
   logic out_ready = 1'b0;
@@ -93,6 +96,10 @@ module fdtd_tb;
   int high_edge = -1;
   logic quiet = 1'b0;
   logic await_take = 1'b0;
+
+  // Configuration hold
+  int hold_kind = -1;
+  int hold_start = 0;
 
   // Held beats
   logic out_pending = 1'b0;
@@ -469,6 +476,26 @@ module fdtd_tb;
     trace_pending = rst_n && trc_valid && !trc_ready;
     trace_pending_data = trc_data;
 
+    // Configuration hold
+    if (!rst_n) begin
+      hold_kind = -1;
+    end else if (hold_kind >= 0) begin
+      if (cycle - hold_start < CONFIG_HOLD[hold_kind] && in_ready) begin
+        fail($sformatf("in_ready high %0d cycles after a configuration beat of kind %0d, expected low until %0d",
+                       cycle - hold_start, hold_kind, CONFIG_HOLD[hold_kind]));
+      end
+      if (cycle - hold_start == CONFIG_HOLD[hold_kind]) begin
+        if (!in_ready) begin
+          fail($sformatf("in_ready still low %0d cycles after a configuration beat of kind %0d", cycle - hold_start, hold_kind));
+        end
+        hold_kind = -1;
+      end
+    end
+    if (in_fire && rst_n && in_tag) begin
+      hold_kind = int'(in_data[255:254]);
+      hold_start = cycle;
+    end
+
     // Judge the input before the outputs, so a beat taken at the same edge as a frame's last output beat counts as early.
     // Until the first vectors are loaded the design has not yet left its unknown start, so we do not judge its beats.
     if (in_fire) begin
@@ -596,6 +623,21 @@ module fdtd_tb;
     finish_case();
   endtask
 
+  // A reset at the first frame's last input beat, then the edges case.
+  // At the cut the first feeders hold data rows of that frame rather than the two zero rows that end a finished
+  // frame, so the next frame's rows above the slice read that data unless the edge masks keep it out. The edges
+  // case stalls its tiles on their records, which leaves a tile idle between the pops around a row's end.
+  task automatic reset_cut_frame();
+    steady(100, 100, 100);
+    reset_block("frames");
+    while (in_index <= frame_in_last[0]) begin
+      tick();
+    end
+    $display("reset after %0d input beats, %0d output beats and %0d records checked", in_index, out_seen, trace_seen);
+    reset_block("edges");
+    finish_case();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases_dir=%s", cases_dir));
@@ -642,6 +684,10 @@ module fdtd_tb;
         steady(100, 100, 100);
         reset_block("frames");
         reset_mid_traffic();
+      end
+      "reset_min": begin
+        run_case("reset", 0, 0);
+        reset_cut_frame();
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
