@@ -38,7 +38,7 @@ $(foreach corner,$(fdtd_top.views.CORNERS),\
 
 handoff_tile_views := fdtd_tile.lef $(foreach corner,SS TT FF,fdtd_tile_$(corner).lib)
 
-.PHONY: handoff handoff-force
+.PHONY: handoff handoff-force handoff-check
 handoff-force:
 
 # Stamp $@ holds the hash of the settings $(1) and of the files $(2), and changes only when they do.
@@ -197,3 +197,29 @@ $(handoff_manifest): $(handoff_files) flow/handoff/manifest.py
 handoff: $(handoff_files) $(handoff_manifest)
 	@for file in $(sort $(foreach dir,$(dir $(handoff_files)),$(wildcard $(dir)logs/*.time))); do \
 	  printf '%-28s %s\n' "$$(basename $$file .time)" "$$(cat $$file)"; done
+
+# The top's Liberty against its routed database at SS and FF, both timed in the func mode without
+# driving cells or derates, as write_timing_model takes them. The load is the func SDC's own.
+HANDOFF_PORT_TOLERANCE_PS ?= 10
+handoff_check_corners := SS FF
+handoff_check_dir := $(HANDOFF_DIR)/check
+handoff_port_groups := --group "stream inputs=in_valid,in_data,in_tag,out_ready,trc_ready,rst_n" \
+  --group "scan inputs=scan_en,scan_in" --group "stream outputs=out_valid,out_data,in_ready" \
+  --group "trace outputs=trc_valid,trc_data" --group "scan outputs=scan_out"
+
+define handoff_port_timing
+$(handoff_check_dir)/fdtd_top_ports_$(1).tsv: $(handoff_top_dir)/fdtd_top_$(1).lib $(handoff_top_dir)/fdtd_top.spef \
+  $(handoff_libs.fdtd_top.$(1)) constraints/fdtd_top_func.sdc flow/handoff/port_timing.tcl
+	$$(call handoff_run,fdtd_top_$(1)_ports,$(handoff_check_dir),env $(handoff_env) CORNER=$(1) \
+	  EXTRA_LIB_FILES='$(handoff_libs.fdtd_top.$(1))' INPUT=$(handoff_db.fdtd_top) SPEF=$(handoff_top_dir)/fdtd_top.spef \
+	  MODE_SDC=constraints/fdtd_top_func.sdc OUTPUT=$$@ $(handoff_openroad) flow/handoff/port_timing.tcl)
+endef
+
+$(foreach corner,$(handoff_check_corners),$(eval $(call handoff_port_timing,$(corner))))
+
+handoff-check: $(handoff_check_corners:%=$(handoff_check_dir)/fdtd_top_ports_%.tsv) flow/handoff/compare_ports.py
+	$(PYTHON) flow/handoff/compare_ports.py --cell fdtd_top --load 4 --tolerance $(HANDOFF_PORT_TOLERANCE_PS) \
+	  --untimed scan_en $(handoff_port_groups) --details $(handoff_check_dir)/fdtd_top_ports.tsv \
+	  $(foreach corner,$(handoff_check_corners),--corner $(corner) $(handoff_top_dir)/fdtd_top_$(corner).lib \
+	  $(handoff_check_dir)/fdtd_top_ports_$(corner).tsv) | tee $(handoff_check_dir)/fdtd_top_ports.txt; \
+	  exit $${PIPESTATUS[0]}
