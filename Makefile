@@ -31,7 +31,7 @@ include flow/handoff/handoff.mk
 include flow/drop/drop.mk
 
 # Checks of every landing; sign-off's function checks run beside the flow
-ci: model-test cases-check ram-test reset-x-check
+ci: model-test cases-check ram-test reset-x-check bench-reset
 	$(MAKE) -j 2 ci-function ci-flow
 	$(MAKE) ci-early
 
