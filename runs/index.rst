@@ -227,3 +227,9 @@ Bench and sign-off runs:
    * - ``tile-signoff``
      - ``signoff run signoff/fdtd_tile.toml --record``
      - 25 checks pass; setup misses by 8.0 ps on two endpoints
+   * - ``tests-reset``
+     - ``make bench-reset`` (every run from random starts 1, 2 and 3), the new run ``reset_min`` and the configuration hold check in every run
+     - all 11 bench runs and all 33 random-start runs pass; mutants 27 of 30 and 18 of 20 caught
+   * - ``mutants-survivors``
+     - the five survivors besides the reset ones, each as a mutated copy of the RTL against every run, with the ports compared in every cycle
+     - 9 and 104 caught by new checks; 21, 101 and 105 leave the ports unchanged in all 44 runs
