@@ -62,12 +62,17 @@ def parse_liberty(text):
                 raise ValueError(f"unexpected token {name!r} in {group.kind}")
         index += 1
 
-    if stream[0] != "library" or stream[1] != "(":
+    if stream[:2] != ["library", "("]:
         raise ValueError("not a Liberty library")
     end = stream.index(")")
     library = Group("library", stream[2:end])
     index = end + 2
-    group_body(library)
+    try:
+        group_body(library)
+    except IndexError:
+        raise ValueError("the library ends before its last group closes") from None
+    if index != len(stream):
+        raise ValueError(f"text follows the library: {stream[index]!r}")
     return library
 
 
@@ -97,7 +102,10 @@ def pins(group):
 
 def liberty_arcs(path, cell_name, clock, load):
     with open(path) as handle:
-        library = parse_liberty(handle.read())
+        try:
+            library = parse_liberty(handle.read())
+        except ValueError as error:
+            raise ValueError(f"{path}: {error}") from None
     cells = [group for group in library.groups if group.kind == "cell" and group.args == [cell_name]]
     if len(cells) != 1:
         raise ValueError(f"{path} holds {len(cells)} cells named {cell_name}")
