@@ -233,3 +233,6 @@ Bench and sign-off runs:
    * - ``mutants-survivors``
      - the five survivors besides the reset ones, each as a mutated copy of the RTL against every run, with the ports compared in every cycle
      - 9 and 104 caught by new checks; 21, 101 and 105 leave the ports unchanged in all 44 runs
+   * - ``handoff-views``
+     - ``make handoff`` and ``make handoff-check`` on both final databases
+     - 18 views and their manifest in 7 min 42 s, nothing rebuilt on a second run or after touching the top's database; the top's Liberty matches its routed database within 0.83 ps at SS and FF (3,220 arcs, inputs exact); the check fails on an edited arc
