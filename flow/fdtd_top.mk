@@ -136,6 +136,13 @@ fdtd_top.eco.SETUP_MARGIN_PS := 3
 fdtd_top.eco.HOLD_MARGIN_PS := 8
 fdtd_top.eco.SLEW_MARGIN_PCT := 10
 fdtd_top.eco.CAP_MARGIN_PCT := 10
+# Routing leaves the strip's taps later than the band's, so each tap and gate off the registers' mean by
+# more than 0.6 of a stage skips the buffer ahead of it or gets one more
+fdtd_top.eco.CLOCK_TRIM_SCRIPT_FILES := flow/scripts/top/clock_trunk.tcl flow/scripts/top/clock_balance.tcl \
+  flow/scripts/top/clock_trim.tcl
+fdtd_top.eco.CTS_BUFFER := $(fdtd_top.cts.CTS_BUFFER)
+fdtd_top.eco.RAM_MASTERS := $(fdtd_top.cts.RAM_MASTERS)
+fdtd_top.eco.CLOCK_STAGE_PS := 30
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
 fdtd_top.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -39,8 +39,19 @@ puts $summary
 set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
 set electrical [file size [file join $::env(REPORTS) eco_before_electrical.txt]]
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
-  puts "timing met and no slew or load over its limit, the database passes through"
+
+# Clock trim of the level, planned on the extracted parasitics
+set trim_actions {}
+foreach script [env_or CLOCK_TRIM_SCRIPT_FILES {}] {
+  source $script
+}
+if {[info procs clock_trim_plan] ne ""} {
+  lassign [clock_trim_plan SS $::env(CLOCK_STAGE_PS)] trim_actions trim_text
+  report_to eco_clock_trim.txt puts $trim_text
+}
+
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && ![llength $trim_actions]} {
+  puts "timing met, no slew or load over its limit and no clock to trim, the database passes through"
   report_to eco_summary.txt puts $summary
   exit
 }
@@ -53,6 +64,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[llength $trim_actions]} {
+  puts "[clock_trim_apply $trim_actions] clock taps and gates trimmed"
+}
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
