@@ -42,7 +42,7 @@ They are the block's assumption, and the chip's bump map must put a pad of the s
    * - Net
      - ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, 60 VDD and 59 VSS pads
 
-A pad joins only the M9 strap of its own net under it, the VDD strap 1.6 um east of the pad's centre or the VSS strap 1.6 um west of it.
+The M9 pairs are 5.4 um apart, so a pad covers three M9 straps of each net and joins the three of its own net: the VDD straps 1.3 um east of the pad's centre and 5.4 um either side of that, or the VSS straps 1.3 um west of it and 5.4 um either side.
 The estimated power of the block is 300 to 360 mW at 0.7 V, so each pad carries about 8 mA.
 
 Clock and reset
@@ -67,27 +67,25 @@ ASAP7's scan flops have only an inverted output, so each chain inverts at every 
 Views
 =====
 
-Every view is built by make from the committed files.
+``make handoff`` builds every view from the two final databases into ``build/handoff/`` and lists each file in ``manifest.tsv`` with its level, corner or mode, source database (path and sha256) and commit.
+A view is rebuilt only when its database's content or its scripts change.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Found in
-   * - GDS, netlist, SPEF (OpenRCX) and ``func`` and ``shift`` SDC of the top
-     - ``make fdtd_top-handoff``
-     - ``build/fdtd_top/handoff/``
-   * - the same of the tile
-     - ``make fdtd_tile-handoff``
-     - ``build/fdtd_tile/handoff/``
-   * - abstract LEF of the tile
-     - ``make fdtd_tile-views``
-     - ``build/fdtd_tile/views/``
-   * - Liberty of the tile at SS, TT and FF
-     - ``make fdtd_tile-views``, one OpenROAD session a corner
-     - ``build/fdtd_tile/views/``
+   * - Level
+     - Views
+     - Rests on
+   * - ``fdtd_top``
+     - abstract LEF (the M8 mesh covered, the M9 supply straps as pins), Liberty at SS, TT and FF, netlist with the tiles as instances, SPEF, ``func`` and ``shift`` SDC with their reference pins resolved, GDS with the tiles merged in
+     - the top's final database and OpenRCX extraction, one OpenSTA session a corner, the tiles read by their own Liberty of the same corner
+   * - ``fdtd_tile``
+     - abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, ``func`` and ``shift`` SDC, GDS
+     - the tile's final database, one OpenROAD session a corner
 
+``make handoff-check`` compares the top's Liberty arcs with the top's own routed database at SS and FF and fails on any arc more than 10 ps off.
 The tile's abstract covers M1 to M5 only.
 Its M6 holds nothing but its supply straps, which are its pins, so the top routes across the tiles on M6 and M7.
-The memories have the kit's abstract and a typical timing view only, so every timing figure on a memory path is an estimate.
+The memories have the kit's abstract and a typical timing view only, so every timing figure on a memory path, and every arc of the top's Liberty that passes through a memory, is an estimate.
+The tile's views are written with 2 fF on each output, which puts 2 to 6 ps on its clock-to-output arcs, so a top timed with the tile's Liberty reads hold across the tile's outputs that much better than flat timing does (run ``handoff-views``).
+The flat check across both levels is the one that counts for those paths.
