@@ -13,6 +13,32 @@ Placement
 The top is 726.0 by 315.9 um.
 All 538 signal pins sit on the north edge on M5, in the bridge's bit order, so the fabric bridge abuts that edge.
 The input stream takes the west part of the edge, the clock, reset and scan pins the middle, and the output and trace streams the east part.
+Pins stand 0.576 um apart within a group, bit 0 of each bus furthest west, and the order is the interface specification's (section Pin order on the north edge).
+Positions are the pin centres from the die's west edge, on a die edge at y = 315.9 um.
+
+.. list-table:: Pin groups on the north edge, M5
+   :header-rows: 1
+
+   * - Pins, west to east
+     - First pin (um)
+     - Last pin (um)
+   * - ``in_valid``, ``in_ready``, ``in_tag``
+     - 7.980
+     - 9.132
+   * - ``in_data[0]`` to ``in_data[255]``
+     - 9.708
+     - 156.588
+   * - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``rst_n``, ``clk``, ``scan_out[0]`` to ``scan_out[7]``
+     - 357.804
+     - 368.172
+   * - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[191]``
+     - 568.812
+     - 679.980
+   * - ``trc_valid``, ``trc_ready``, ``trc_data[0]`` to ``trc_data[63]``
+     - 680.556
+     - 717.996
+
+``doc/fdtd_top_pins.csv`` lists every pin with its edge, layer and centre, and ``make fdtd_top-pins`` writes it again from the final database.
 Signal routing stays on M1 to M7, and the supply grid runs on M8 and M9.
 
 Power

@@ -223,3 +223,8 @@ handoff-check: $(handoff_check_corners:%=$(handoff_check_dir)/fdtd_top_ports_%.t
 	  $(foreach corner,$(handoff_check_corners),--corner $(corner) $(handoff_top_dir)/fdtd_top_$(corner).lib \
 	  $(handoff_check_dir)/fdtd_top_ports_$(corner).tsv) | tee $(handoff_check_dir)/fdtd_top_ports.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# The top's pin table for the integration notes, west to east
+.PHONY: fdtd_top-pins
+fdtd_top-pins: $(handoff_db.fdtd_top)
+	env INPUT=$< OUTPUT=doc/fdtd_top_pins.csv $(handoff_openroad) flow/handoff/pin_table.tcl > /dev/null
