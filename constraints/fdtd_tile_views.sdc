@@ -9,8 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Neighbours in the top
-set_load 2 [all_outputs]
+# No set_load: write_timing_model counts an output load twice, once in the arrival its clock-to-output
+# tables start from and again in the table, which put 2 to 6 ps on the tile's arcs and read hold at the
+# top that much better than flat timing
 
 # Port budgets, half the period on each side
 source /opt/signoff/sdc.tcl
