@@ -1,6 +1,6 @@
 # Flow settings of the top with its eight tiles
 
-fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place cts grt drt eco fill final
+fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place cts grt drt eco hold fill final
 fdtd_top.SCRIPTS := top
 fdtd_top.TOP := fdtd_top
 fdtd_top.CLOCK_PERIOD_PS := 941
@@ -143,6 +143,13 @@ fdtd_top.eco.CLOCK_TRIM_SCRIPT_FILES := flow/scripts/top/clock_trunk.tcl flow/sc
 fdtd_top.eco.CTS_BUFFER := $(fdtd_top.cts.CTS_BUFFER)
 fdtd_top.eco.RAM_MASTERS := $(fdtd_top.cts.RAM_MASTERS)
 fdtd_top.eco.CLOCK_STAGE_PS := 30
+
+# Hold round on the ECO's routing: repair on its extracted parasitics, only the changed nets routed again.
+# The ECO's whole-die routing took hold at FF from -13.4 to -19.6 ps on the clean sign-off run.
+fdtd_top.hold.NUM_THREADS := 12
+fdtd_top.hold.FAST_EXTRA_LIB_FILES := $(fdtd_top.cts.FAST_EXTRA_LIB_FILES)
+fdtd_top.hold.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_top.hold.HOLD_MARGIN_PS := 6
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
 fdtd_top.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -1,0 +1,84 @@
+# Hold round on the routed database after the ECO stage. That stage repairs on estimated parasitics and
+# then routes the whole die again, which moved hold at FF by up to 20 ps on the clean sign-off run. This
+# round repairs hold on the extracted parasitics of the finished routing, keeps every wire, and routes
+# only the nets whose pins changed, so the parasitics that it repaired on stay those of the result.
+# The database passes through when hold at FF is met.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set script_dir [file dirname [info script]]
+
+# Extraction and its slack in a child session, which leaves this session's wires as the router left them
+proc extract_child {db label} {
+  global script_dir
+  set ::env(EXTRACT_DB) $db
+  set ::env(SPEF) [file join $::env(BUILD_DIR) $label.spef]
+  set ::env(LABEL) $label
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    [file join $script_dir extract_report.tcl] >@ stdout 2>@ stderr
+  return $::env(SPEF)
+}
+
+read_db $::env(INPUT)
+read_corners
+set spef [extract_child $::env(INPUT) hold_before]
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
+puts [format "hold at FF before the round %.2f ps" $hold]
+if {$hold >= 0.0} {
+  puts "hold met at FF, the database passes through"
+  save_checkpoint
+  exit
+}
+
+set block [ord::get_db_block]
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+
+# Only new and resized cells move in legalisation
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Wires go only on the nets of new and resized cells; every other net keeps its routing
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[llength $changed] new or resized cells, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/hold_congestion.rpt
+detailed_route -output_drc $::env(REPORTS)/hold_violations.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(REPORTS)/hold_antennas.txt
+save_checkpoint
+extract_child $::env(OUTPUT) hold_after

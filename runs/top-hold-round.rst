@@ -1,0 +1,29 @@
+Hold round after the ECO, first attempt (stopped)
+=================================================
+
+The clean sign-off run (record ``signoff-clean``) ended with hold at -19.6 ps at FF, after the ECO stage had repaired hold on the global router's estimates and then routed the whole die again.
+A new stage, ``hold`` (``flow/scripts/hold.tcl``), runs after the ECO: it extracts the routed database with OpenRCX in a session of its own (``flow/scripts/extract_report.tcl``), so that its own session keeps the router's patches, repairs hold on those parasitics with a margin of 6 ps, legalises only new and resized cells, and routes again only the nets of those cells, keeping every other wire.
+
+It ran once, on a copy of the clean run's build folder, so that make started at the new stage (every earlier stage's inputs are the same at both commits), from 10:25 UTC:
+
+.. code-block:: text
+
+   hold_before SS  setup    28.73 ps, hold     8.64 ps
+   hold_before FF  setup   241.42 ps, hold   -19.59 ps
+   [INFO RSZ-0046] Found 263 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 290 hold buffers.
+   313 new or resized cells, 619 nets to route again
+   [INFO DRT-0267] cpu time = 04:32:18, elapsed time = 00:34:44, memory = 22370.20 (MB), peak = 25356.25 (MB)
+   [INFO DRT-0199]   Number of violations = 468.
+       Completing 90% with 353 violations.
+
+The extraction in its own session gave the same slack as the ECO stage's closing extraction (hold -19.59 ps at FF, setup 28.73 ps at SS), so the two sessions read the same parasitics.
+The detailed router swept the whole die in its first pass (35 minutes) and left 468 markers around the 619 rerouted nets, and its second pass had brought them to 353 when the kernel's out-of-memory killer stopped the stage at 11:31 (``Out of memory: Killed process 25797 (openroad.bin) ... anon-rss:24889940kB``): the sign-off run of the clean top was running beside it and held 13 GB.
+
+What it showed:
+
+* The repair on extracted parasitics asks for 290 buffers, against 646 in the ECO stage, for 263 endpoints.
+* Routing only the changed nets does not save time at this size: each pass of the detailed router covers the whole die (35 and about 20 minutes), as in a full route, and the markers fall slowly (468, then 353).
+* The round must run alone on this machine: it peaks at 25 GB.
+
+Not yet known: whether the round ends with hold met and no marker, and what sign-off reads on it. The stage stands in the flow, and the next full run of the top goes through it.
