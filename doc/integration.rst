@@ -41,13 +41,39 @@ Positions are the pin centres from the die's west edge, on a die edge at y = 315
 ``doc/fdtd_top_pins.csv`` lists every pin with its edge, layer and centre, and ``make fdtd_top-pins`` writes it again from the final database.
 Signal routing stays on M1 to M7, and the supply grid runs on M8 and M9.
 
+Clock and reset
+===============
+
+``clk`` is the only clock.
+Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
+On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is @LAT_SS@ ps at SS, @LAT_TT@ ps at TT and @LAT_FF@ ps at FF (run ``@RUN@``).
+The port registers lie within @PORT_SKEW@ ps of that mean at SS.
+
+``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
+It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
+``in_ready`` falls at the second rising edge that samples ``rst_n`` low, so a beat taken at either of the first two edges is lost in the reset.
+After ``rst_n`` is first sampled high, ``in_ready`` stays low for 20 cycles and then rises; a beat offered earlier waits.
+``out_valid`` and ``trc_valid`` may show beats of an interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and the fabric discards that frame's output.
+
+Test
+====
+
+``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
+Chain ``k`` holds tile ``k``'s chain of @TILE_CHAIN@ flops at its head and then the top's flops of slot ``k``; the eight chains are @TOP_CHAINS@ flops long (run ``@RUN@``, ``make scan-check-top``).
+ASAP7's scan flops have only an inverted output, so each chain inverts at every flop.
+``scan_en`` is also the test enable of every clock gate, and is held low in the ``func`` mode.
+
 Power
 =====
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
 The chip feeds them at bump sites over the straps.
 The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
-Memory power is counted at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue.
+
+Sign-off's power figure for the routed top, on the bench's workload at TT, is @POWER@ mW, about @CURRENT@ mA on each rail at 0.7 V (run ``@RUN@``).
+It counts each tile from the tile's own sign-off run (@TILE_POWER@ mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
+Sign-off's static drop, with one source at each bump site below, is @DROP_VDD@% on VDD and @DROP_VSS@% on VSS at the top, and @TILE_DROP@% inside the tile (runs ``@RUN@`` and ``@TILE_RUN@``).
+``make fdtd_top-drop`` draws the map of the top's drop from the same bump points; the final top's map is in ``runs/images/``.
 
 The top is signed off with the bump sites below, measured from the lower left corner of the die.
 They are the block's assumption, and the chip's bump map must put a pad of the same net at each site or the drop has to be checked again against the chip's map.
@@ -69,26 +95,7 @@ They are the block's assumption, and the chip's bump map must put a pad of the s
      - ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, 60 VDD and 59 VSS pads
 
 The M9 pairs are 5.4 um apart, so a pad covers three M9 straps of each net and joins the three of its own net: the VDD straps 1.3 um east of the pad's centre and 5.4 um either side of that, or the VSS straps 1.3 um west of it and 5.4 um either side.
-The estimated power of the block is 300 to 360 mW at 0.7 V, so each pad carries about 8 mA.
-
-Clock and reset
-===============
-
-``clk`` is the only clock.
-Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-After the top's clock tree, before routing, the mean insertion delay at the top's registers is 553.8 ps at SS and 342.3 ps at FF (run ``top-cts-trunk``).
-These figures come from estimated wires and will move once the top is routed and extracted.
-
-``rst_n`` is synchronous and must be low for at least 32 cycles.
-The block takes no input beat until 20 cycles after ``rst_n`` is first sampled high.
-
-Test
-====
-
-``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 10 ns.
-Each chain holds the top's flops of slot ``k`` and tile ``k``'s chain.
-ASAP7's scan flops have only an inverted output, so each chain inverts at every flop.
-``scan_en`` is also the test enable of every clock gate.
+At @POWER@ mW each VDD pad carries about @PAD_MA@ mA.
 
 Views
 =====
@@ -113,5 +120,16 @@ A view is rebuilt only when its database's content or its scripts change.
 The tile's abstract covers M1 to M5 only.
 Its M6 holds nothing but its supply straps, which are its pins, so the top routes across the tiles on M6 and M7.
 The memories have the kit's abstract and a typical timing view only, so every timing figure on a memory path, and every arc of the top's Liberty that passes through a memory, is an estimate.
-The tile's views are written with 2 fF on each output, which puts 2 to 6 ps on its clock-to-output arcs, so a top timed with the tile's Liberty reads hold across the tile's outputs that much better than flat timing does (run ``handoff-views``).
-The flat check across both levels is the one that counts for those paths.
+The tile's views are written without an output load: write_timing_model counted a load twice, which had put 2 to 6 ps on the tile's clock-to-output arcs and read hold across the tile's outputs that much better at the top than flat timing did (run ``handoff-views``).
+The flat check across both levels is the one that counts for the paths across the tile's edge.
+
+Known limits
+============
+
+@PENDING@
+
+* The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
+* A feeder turns a one-cycle bubble in the input stream into two, because its banks alternate read and write cycles (run ``bench-row-cycles``). The slice time is met without stalls; under back-pressure or a gapped input stream the block loses that much more throughput.
+* The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
+* Five mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7 and 16, two resets with a record or a frame-done pulse in flight, whose runs show no change to anything that the interface specification defines, and 21, 101 and 105, which left every port unchanged over 44 runs.
+* The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

@@ -17,7 +17,7 @@ It ran once, on a copy of the clean run's build folder, so that make started at 
    [INFO DRT-0199]   Number of violations = 468.
        Completing 90% with 353 violations.
 
-The extraction in its own session gave the same slack as the ECO stage's closing extraction (hold -19.59 ps at FF, setup 28.73 ps at SS), so the two sessions read the same parasitics.
+The extraction in its own session gave the ECO stage's closing figures for hold at FF (-19.59 ps) and setup at SS (28.73 ps), and 241.4 ps against 238.7 ps for setup at FF.
 The detailed router swept the whole die in its first pass (35 minutes) and left 468 markers around the 619 rerouted nets, and its second pass had brought them to 353 when the kernel's out-of-memory killer stopped the stage at 11:31 (``Out of memory: Killed process 25797 (openroad.bin) ... anon-rss:24889940kB``): the sign-off run of the clean top was running beside it and held 13 GB.
 
 What it showed:
