@@ -4,6 +4,7 @@
 # costs as much as the first detailed route.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 
 read_db $::env(INPUT)
 read_corners
@@ -58,10 +59,7 @@ if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && ![llength $trim_actions
 
 # Each instance's master, so that we can tell what the repair added or resized
 set block [ord::get_db_block]
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
+set old_masters [eco_masters]
 
 global_route -start_incremental
 if {[llength $trim_actions]} {
@@ -72,24 +70,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 # Only new and resized cells move in legalisation, so every other cell keeps the place it was timed at.
-set moved {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend moved $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+set moved [eco_legalise $old_masters]
 
 # Every signal wire goes and the whole die is routed again on the new guides. Kept, the old wires were
 # routed over once more and left 1.9 million markers in the first pass on the second routed top.

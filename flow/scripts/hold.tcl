@@ -5,6 +5,7 @@
 # The database passes through when hold at FF is met.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 set script_dir [file dirname [info script]]
 
 # Extraction and its slack in a child session, which leaves this session's wires as the router left them
@@ -33,33 +34,13 @@ if {$hold >= 0.0} {
 }
 
 set block [ord::get_db_block]
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
+set old_masters [eco_masters]
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 # Only new and resized cells move in legalisation
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+set changed [eco_legalise $old_masters]
 
 # Wires go only on the nets of new and resized cells; every other net keeps its routing
 set nets [dict create]
