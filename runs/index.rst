@@ -179,6 +179,24 @@ Overflow and DRC counts are empty where the run stopped before routing.
      - 0
      -
      -
+   * - ``signoff-clean``
+     - top
+     - sign-off
+     - 28.7
+     - 0
+     - -19.6 (FF)
+     - 0
+     - 0
+     - 10,524 (top's cells)
+   * - ``top-hold-round``
+     - top
+     - hold round, stopped in its second detailed-route pass
+     - 28.7
+     -
+     - -19.6 (FF) before
+     -
+     - 353 markers when stopped
+     -
 
 Bench and sign-off runs:
 
@@ -236,3 +254,9 @@ Bench and sign-off runs:
    * - ``handoff-views``
      - ``make handoff`` and ``make handoff-check`` on both final databases
      - 18 views and their manifest in 7 min 42 s, nothing rebuilt on a second run or after touching the top's database; the top's Liberty matches its routed database within 0.83 ps at SS and FF (3,220 arcs, inputs exact); the check fails on an edited arc
+   * - ``signoff-clean``
+     - ``make signoff`` in a fresh clone of ``8b584cd`` with an empty ``build/``
+     - tile: every check and SIGNOFF PASS; top: drop, cells, outline, routing, DRC, LVS and setup met, SIGNOFF FAIL on hold (-19.6 ps at FF) and one clock-pin slew (74.7 ps at TT), flat check failed on the same hold and the top's latest register (+57.9 ps against 47)
+   * - ``release-1.0``
+     - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
+     - SIGNOFF PASS, 28 checks; the top's release run not run, since its sign-off fails
