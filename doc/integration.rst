@@ -46,8 +46,8 @@ Clock and reset
 
 ``clk`` is the only clock.
 Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is @LAT_SS@ ps at SS, @LAT_TT@ ps at TT and @LAT_FF@ ps at FF (run ``@RUN@``).
-The port registers lie within @PORT_SKEW@ ps of that mean at SS.
+On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 559.1 ps at SS, 422.4 ps at TT and 344.6 ps at FF (run ``signoff-clean``).
+The port registers lie within 34.5 ps of that mean at SS.
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
 It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
@@ -59,8 +59,8 @@ Test
 ====
 
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
-Chain ``k`` holds tile ``k``'s chain of @TILE_CHAIN@ flops at its head and then the top's flops of slot ``k``; the eight chains are @TOP_CHAINS@ flops long (run ``@RUN@``, ``make scan-check-top``).
-ASAP7's scan flops have only an inverted output, so each chain inverts at every flop.
+Chain ``k`` runs from ``scan_in[k]`` through the top's flops of slot ``k`` (1,758 to 2,393) and then tile ``k``'s chain of 5,748 flops to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (run ``signoff-clean``, ``make scan-check-top``).
+ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 4 and 5) delivers its input inverted.
 ``scan_en`` is also the test enable of every clock gate, and is held low in the ``func`` mode.
 
 Power
@@ -70,12 +70,12 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
 The chip feeds them at bump sites over the straps.
 The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
 
-Sign-off's power figure for the routed top, on the bench's workload at TT, is @POWER@ mW, about @CURRENT@ mA on each rail at 0.7 V (run ``@RUN@``).
-It counts each tile from the tile's own sign-off run (@TILE_POWER@ mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
-Sign-off's static drop, with one source at each bump site below, is @DROP_VDD@% on VDD and @DROP_VSS@% on VSS at the top, and @TILE_DROP@% inside the tile (runs ``@RUN@`` and ``@TILE_RUN@``).
+Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.5 mW, about 550 mA on each rail at 0.7 V (run ``signoff-clean``).
+It counts each tile from the tile's own sign-off run (20.08 mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
+Sign-off's static drop, with one source at each bump site below, is 1.25% on VDD and 0.98% on VSS at the top, and 0.36% inside the tile (run ``signoff-clean``).
 ``make fdtd_top-drop`` draws the map of the top's drop from the same bump points; the final top's map is in ``runs/images/``.
 
-The top is signed off with the bump sites below, measured from the lower left corner of the die.
+The top's drop is checked with the bump sites below, measured from the lower left corner of the die.
 They are the block's assumption, and the chip's bump map must put a pad of the same net at each site or the drop has to be checked again against the chip's map.
 
 .. list-table:: Bump sites assumed by the top
@@ -95,7 +95,7 @@ They are the block's assumption, and the chip's bump map must put a pad of the s
      - ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, 60 VDD and 59 VSS pads
 
 The M9 pairs are 5.4 um apart, so a pad covers three M9 straps of each net and joins the three of its own net: the VDD straps 1.3 um east of the pad's centre and 5.4 um either side of that, or the VSS straps 1.3 um west of it and 5.4 um either side.
-At @POWER@ mW each VDD pad carries about @PAD_MA@ mA.
+At 386.5 mW each VDD pad carries about 9 mA.
 
 Views
 =====
@@ -126,7 +126,11 @@ The flat check across both levels is the one that counts for the paths across th
 Known limits
 ============
 
-@PENDING@
+The block is not signed off: the clean sign-off run (``signoff-clean``) left these misses, each in ``signoff/pending``, on the layout that these notes describe.
+
+* Hold at the top misses by 19.6 ps at FF and 8.7 ps at TT, on paths into the word registers behind slot 7's bank-0 capture gate. The chip must not take the present database as final.
+* One register clock pin of the top, slot 0's feeder ``head``, has 74.7 ps of slew at TT against 60.
+* In the flat check, the top's latest register arrives 57.9 ps after the top's mean at SS, against the block plan's 47 ps; the port registers lie within 34.5 ps of the mean, which is what the bridge's budgets rest on.
 
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * A feeder turns a one-cycle bubble in the input stream into two, because its banks alternate read and write cycles (run ``bench-row-cycles``). The slice time is met without stalls; under back-pressure or a gapped input stream the block loses that much more throughput.
