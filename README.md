@@ -17,7 +17,7 @@ Release 1.0 is not made: its top-level `--release` run was not run, since the to
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in `runs/`; all of them besides `bench-row-cycles` and `checks-targets` come from the clean `make signoff` at commit `8b584cd` (record `runs/signoff-clean.rst`).
+Figures are from the runs named in the last column, recorded in `runs/`; most come from the clean `make signoff` at commit `8b584cd` (record `runs/signoff-clean.rst`).
 Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan flops and clock gates, on layouts extracted by sign-off.
 
 | Target | Limit | Measured | Run |
@@ -30,14 +30,14 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 | Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean |
 | Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean |
 | Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean |
-| Tile utilization | 54% | 54.0% of synthesized cells with scan flops; 60.9% placed with the tree and repair buffers | signoff-clean |
-| Channels between tiles | at most 12 um | 7.86 um | signoff-clean (`fdtd_top-check`) |
+| Tile utilization | 54% | 54.0% of synthesized cells with scan flops (tile-signoff-booth, the same netlist); 60.9% placed with the tree and repair buffers | tile-signoff-booth, signoff-clean |
+| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in the clean run's `fdtd_top-check` | top-signoff-first, signoff-clean |
 | SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (847 of 69,248 cells) | signoff-clean |
-| Register file and read muxes | at most 30% of tile cell area | 8.0% | checks-targets |
+| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean |
 | Ports on the north edge in the bridge's order | all | all 538 | signoff-clean (`fdtd_top-check`) |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.25% on VDD (8.7 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean |
 | DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean |
-| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 34.5 ps at SS; tile registers within 38.2 ps of their mean; **the top's latest register 57.9 ps after its mean at SS** | signoff-clean (flat check missed) |
+| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 34.5 ps at SS; each tile's registers spread over 38.2 ps; **the top's latest register 57.9 ps after its mean at SS** | signoff-clean (flat check missed) |
 | Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; **top 74.7 ps on one pin** | signoff-clean (missed) |
 | Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,141 flops, each with its tile, shift on the final netlists | signoff-clean |
 | Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean |
