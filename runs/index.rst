@@ -190,12 +190,12 @@ Overflow and DRC counts are empty where the run stopped before routing.
      - 10,524 (top's cells)
    * - ``top-hold-round``
      - top
-     - hold round, stopped in its second detailed-route pass
-     - 28.7
+     - hold round on the clean run's ECO database (first run stopped by the out-of-memory killer, second run to its end)
+     - 16.0
      -
-     - -19.6 (FF) before
+     - +1.7 (FF), from -19.6
      -
-     - 353 markers when stopped
+     - 0
      -
 
 Bench and sign-off runs:

@@ -1,5 +1,5 @@
-Hold round after the ECO, first attempt (stopped)
-=================================================
+Hold round after the ECO
+========================
 
 The clean sign-off run (record ``signoff-clean``) ended with hold at -19.6 ps at FF, after the ECO stage had repaired hold on the global router's estimates and then routed the whole die again.
 A new stage, ``hold`` (``flow/scripts/hold.tcl``), runs after the ECO: it extracts the routed database with OpenRCX in a session of its own (``flow/scripts/extract_report.tcl``), so that its own session keeps the router's patches, repairs hold on those parasitics with a margin of 6 ps, legalises only new and resized cells, and routes again only the nets of those cells, keeping every other wire.
@@ -26,4 +26,23 @@ What it showed:
 * Routing only the changed nets does not save time at this size: each pass of the detailed router covers the whole die (35 and about 20 minutes), as in a full route, and the markers fall slowly (468, then 353).
 * The round must run alone on this machine: it peaks at 25 GB.
 
-Not yet known: whether the round ends with hold met and no marker, and what sign-off reads on it. The stage stands in the flow, and the next full run of the top goes through it.
+Second run, alone
+-----------------
+
+The committed stage script (commit ``a7a69bd``, with the shared legalisation of ``flow/scripts/eco_edits.tcl``) ran again from 11:52 to 12:56 UTC, by hand with the stage's settings from make (12 threads, hold margin 6 ps), on the clean run's ECO database, with only a CI run beside it; make would have run the ECO stage again first, since ``eco.tcl`` changed.
+It repaired the same 263 endpoints with the same 290 buffers and routed the same 619 nets, so the round repeats exactly, and the router converged:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 468.     (first pass, 35 min)
+   [INFO DRT-0199]   Number of violations = 315.     (second pass, 26 min)
+   [INFO DRT-0199]   Number of violations = 313.     (third pass, 2 min)
+   [INFO DRT-0199]   Number of violations = 0.       (fourth pass, 2 min)
+   hold_after SS  setup    15.95 ps, hold    13.51 ps
+   hold_after FF  setup   232.03 ps, hold     1.69 ps
+
+Hold at FF went from -19.59 to +1.69 ps on OpenRCX parasitics of the new routing, for 12.8 ps of setup at SS (28.73 to 15.95 ps); the worst hold path still ends behind slot 7's bank-0 capture gate, now through a hold buffer.
+The stage took 64 minutes and peaked at 25 GB.
+
+Not yet done on this database: fill, final, sign-off and the flat check. So sign-off's figure for hold stays the clean run's -19.6 ps, and the database of this run is not handed off.
+The next full ``make signoff`` goes through the stage.

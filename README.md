@@ -75,7 +75,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | the eleven runs of the top-level testbench under Verilator (`tb/runs.rst` lists them) |
 | `make bench-reset` | every bench run from random starts of every flop and memory, three seeds |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
-| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it repairs hold on the extracted routing and routes only the changed nets (added after the clean run, and not yet run to its end: run `top-hold-round`) |
+| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it repairs hold on the extracted routing and routes only the changed nets (added after the clean run; run `top-hold-round`) |
 | `make fdtd_tile-check`, `make fdtd_top-check` | the floorplan, constraint and supply checks on a placed level |
 | `make fdtd_tile-views` | the tile's abstract LEF and its SS, TT and FF timing models, each written in a session of its own |
 | `make fdtd_tile-handoff`, `make fdtd_top-handoff` | one level's hand-off views |
@@ -109,7 +109,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss of the clean run stands in `signoff/pending` with its figure and cause (run `signoff-clean`).
 
-* Hold at the top: -19.6 ps at FF and -8.7 ps at TT. The ECO stage's clock trim moved whole groups of registers by one buffer, and its hold repair read the global router's estimates before the whole die was routed again. The new `hold` stage after the ECO repairs on the extracted routing and routes only the changed nets; its first run asked for 290 buffers and was stopped by the out-of-memory killer in its second routing pass, beside a sign-off run (run `top-hold-round`). It must run alone (25 GB), and the next full run of the top goes through it; so `make signoff` at the present commit has not been run.
+* Hold at the top: -19.6 ps at FF and -8.7 ps at TT. The ECO stage's clock trim moved whole groups of registers by one buffer, and its hold repair read the global router's estimates before the whole die was routed again. The new `hold` stage after the ECO repairs on the extracted routing and routes only the changed nets; its first run was stopped by the out-of-memory killer beside a sign-off run; run alone on the clean run's ECO database it added 290 buffers, routed to 0 markers and left hold +1.69 ps at FF on OpenRCX parasitics, with setup at SS down from 28.7 to 16.0 ps (run `top-hold-round`). That database has not been through fill, sign-off or the flat check, and `make signoff` at the present commit has not been run.
 * Clock-pin slew at the top: one register, slot 0's feeder `head`, hangs straight on a net of leaf buffers 56 um from their driver, where the leaf split (which handles only nets of registers) does not look; 74.7 ps at TT against 60.
 * The flat check's window for the top's registers: the latest register is 57.9 ps after the mean at SS (59.2 at FF) against 47 ps. The ECO's trim balances each gate's group by its mean; the tail of slot 3's bank-0 capture group (700 registers) spreads by about 60 ps under its own gate. The tiles now lie inside their limits (22.3 to 1.4 ps ahead of the top's mean).
 * Release 1.0: the tile's `--release` run passes; the top's is to run once its sign-off passes.
