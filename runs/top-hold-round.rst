@@ -23,7 +23,7 @@ The detailed router swept the whole die in its first pass (35 minutes) and left 
 What it showed:
 
 * The repair on extracted parasitics asks for 290 buffers, against 646 in the ECO stage, for 263 endpoints.
-* Routing only the changed nets does not save time at this size: each pass of the detailed router covers the whole die (35 and about 20 minutes), as in a full route, and the markers fall slowly (468, then 353).
+* Routing only the changed nets does not save time at this size: the detailed router's first two passes cover the whole die (35 and 26 minutes), as in a full route; the later passes take 2 minutes each (second run below).
 * The round must run alone on this machine: it peaks at 25 GB.
 
 Second run, alone
