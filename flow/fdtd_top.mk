@@ -150,9 +150,10 @@ fdtd_top.hold.NUM_THREADS := 12
 fdtd_top.hold.FAST_EXTRA_LIB_FILES := $(fdtd_top.cts.FAST_EXTRA_LIB_FILES)
 fdtd_top.hold.MIN_CLOCK_ROUTING_LAYER := M4
 fdtd_top.hold.HOLD_MARGIN_PS := 6
-# A hold buffer goes only where setup keeps this much slack after it. The repair prices a new buffer on
-# estimates: on the ECO database it read setup at SS +28.7 ps after its buffers, and extraction of the
-# routed result read -31.7 ps, from two hold buffers on trc_ready's net (run top-hold-setup)
+# A hold buffer goes only where setup keeps this much slack after it. The repair prices a new net on
+# placement estimates, which miss what routing adds; and sign-off, with one corner loaded, takes the
+# ports' reference register 9.5 ps later at SS than this two-corner session (runs top-hold-setup,
+# top-signoff-timing, top-hold-estimates)
 fdtd_top.hold.SETUP_MARGIN_PS := 40
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires

@@ -34,6 +34,16 @@ set old_masters [eco_masters]
 global_route -start_incremental
 set clock_nets [clock_isolate_registers]
 
+# The nets that the repair creates have no extracted parasitics, and with no estimate set the repair
+# timed them with their pin loads alone: it priced hold23795 on trc_ready's net at 30.4 ps driving
+# 0.5 fF, where the routed net gave it 7.0 fF and 71.5 ps at SS (run top-hold-estimates). Placement
+# estimates are set first, and the extraction read over them, so that every net the edit or the repair
+# changes is estimated again and every other net keeps its extracted parasitics.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+
 set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
 puts [format "hold at FF before the repair %.2f ps" $hold]
 if {$hold >= 0.0 && ![llength $clock_nets]} {
