@@ -128,7 +128,7 @@ Known limits
 
 The block is not signed off: the clean sign-off run (``signoff-clean``) left these misses, each in ``signoff/pending``, on the layout that these notes describe.
 
-* Timing at the top: the clean run's layout misses hold by 19.6 ps at FF and 8.7 ps at TT, into the word registers behind slot 7's bank-0 capture gate (run ``signoff-clean``). After the hold stage, hold is met at every corner (+3.4 ps at FF) and setup misses by 6.4 ps at SS on one endpoint, the input ``trc_ready`` into the trace queue's count (run ``top-signoff-timing``; sign-off's timing checks only). The chip must not take either database as final.
+* Timing at the top: the clean run's layout misses hold by 19.6 ps at FF and 8.7 ps at TT, into the word registers behind slot 7's bank-0 capture gate (run ``signoff-clean``). The hold stage added after it meets hold at every corner; its first form left setup 6.4 ps short at SS on the input ``trc_ready`` (run ``top-signoff-timing``), and with estimates for the nets it creates, sign-off reads setup +28.8 ps at SS and hold +1.7 ps at FF on a top built stage by stage (run ``top-hold-estimates``). The clean run of that form is still to finish, so the chip must not take any of these databases as final.
 * One register clock pin of the top, slot 0's feeder ``head``, has 74.7 ps of slew at TT against 60 on the clean run's layout; the hold stage gives it a buffer of its own, and the worst clock-pin slew is then 40.7 ps (run ``top-signoff-timing``).
 * In the flat check, the top's latest register arrives 57.9 ps after the top's mean at SS (58.3 ps after the hold stage), against the block plan's 47 ps; the port registers lie within 34.5 ps of the mean, which is what the bridge's budgets rest on.
 

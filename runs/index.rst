@@ -224,6 +224,15 @@ Overflow and DRC counts are empty where the run stopped before routing.
      -
      - 0
      -
+   * - ``top-hold-estimates``
+     - top
+     - hold stage with placement estimates for the nets it creates (OpenRCX)
+     - 28.8
+     - 0
+     - +1.7 (FF)
+     -
+     - 0
+     -
 
 Bench and sign-off runs:
 
@@ -287,6 +296,9 @@ Bench and sign-off runs:
    * - ``top-signoff-timing``
      - ``signoff run signoff/fdtd_top.toml --only`` the timing group, and ``make flat-checks``, on the top after the hold round
      - hold met at every corner (+3.4 ps at FF), clock slew 40.7 ps, port skew 34.8 ps; setup -6.4 ps at SS on one endpoint (``trc_ready``); flat: setup -5.0 ps, hold +2.2 ps, the top's latest register +58.3 ps against 47
+   * - ``top-hold-estimates``
+     - ``signoff run signoff/fdtd_top.toml`` (every check) and ``make flat-checks`` on the top after the hold stage with estimates, built stage by stage
+     - setup +28.8 ps at SS, hold +1.7 ps at FF, clock slew, port skew, drop, DRC, routing and LVS met; SIGNOFF FAIL only on a stale pending row and on ``levels`` and ``record``, which want the tile's own run in the same folder; flat: setup +14.9 ps, hold +1.7 ps, the top's latest register +58.3 ps against 47
    * - ``release-1.0``
      - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
      - SIGNOFF PASS, 28 checks; the top's release run not run, since its sign-off fails

@@ -8,11 +8,12 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 **The design is not signed off.**
 One clean `make signoff` ran at commit `8b584cd` (run `signoff-clean`): the tile signs off, and the top fails two of sign-off's checks and the project's flat check.
-Since then the top's flow gained a hold stage after the ECO. Built stage by stage (not from a clean checkout) at commit `708e2f4`, its database meets hold at every corner and the clock-slew limit in sign-off's timing checks, and misses setup by 6.4 ps on one endpoint (run `top-signoff-timing`); sign-off's other checks have not been run on that database.
+Since then the top's flow gained a hold stage after the ECO. Its first form missed setup by 6.4 ps on one endpoint (run `top-signoff-timing`). With estimates for the nets that it creates (commit `98afc84`), the top built stage by stage (not from a clean checkout) meets setup (+28.8 ps at SS), hold (+1.7 ps at FF), clock slew, port skew, drop, DRC, routing and LVS in a whole sign-off run (run `top-hold-estimates`). That run does not sign off, since it lacks the tile's own run in its folder and read a pending row that has since been removed. A clean `make signoff` of commit `0f83adf` started on 2026-12-26 and has not finished.
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), and so does `--release` (28 checks, run `release-1.0`), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
 * `fdtd_top`, clean run: SIGNOFF FAIL, 27 checks pass and two fail. Hold misses by 19.6 ps at FF and 8.7 ps at TT, and one register clock pin has 74.7 ps of slew at TT against 60. Drop, cell count, outline, routing, DRC, LVS, port skew and setup all pass. `make flat-checks` fails on the same hold miss and on the top's latest register, 57.9 ps after the mean against 47 ps.
-* `fdtd_top` after the hold stage (run `top-signoff-timing`): sign-off's timing group passes hold (+3.4 ps at FF, +13.7 ps at TT) and clock slew (40.7 ps at TT) and fails setup by 6.4 ps at SS on one endpoint, `trc_ready` through a hold buffer that the new stage put on the port's net. `make flat-checks` fails on that path (-5.0 ps) and on the top's latest register (+58.3 ps against 47), and passes hold (+2.2 ps at FF).
+* `fdtd_top` after the hold stage's first form (run `top-signoff-timing`): sign-off's timing group passes hold (+3.4 ps at FF, +13.7 ps at TT) and clock slew (40.7 ps at TT) and fails setup by 6.4 ps at SS on one endpoint, `trc_ready` through a hold buffer that the new stage priced without its wire.
+* `fdtd_top` after the hold stage with estimates (run `top-hold-estimates`, stage by stage): every check of sign-off's whole run passes on the layout, with setup +28.8 ps at SS and hold +1.7 ps at FF; it fails `slack` only on the pending row of the old setup miss, and `levels` and `record` because the tile's own run is not in that folder. `make flat-checks` passes setup (+14.9 ps at SS) and hold (+1.7 ps at FF) and fails on the top's latest register (+58.3 ps against 47).
 
 Each miss stands in `signoff/pending` with its figure and cause; the open items below say what comes next.
 Release 1.0 is not made: its top-level `--release` run was not run, since the top's sign-off fails.
@@ -26,8 +27,8 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean |
-| Clock, top | 941 ps, hold at every corner | clean run: setup +28.7 ps at SS; hold +8.6 ps at SS, **-8.7 ps at TT and -19.6 ps at FF** (157 endpoints at FF), both modes. After the hold stage: **setup -6.4 ps at SS** on one endpoint; hold +13.5 ps at SS, +13.7 ps at TT, +3.4 ps at FF | signoff-clean, top-signoff-timing (missed) |
-| Flat timing across the hierarchy | met at SS and FF in both modes | clean run: setup +11.7 ps at SS; **hold -19.6 ps at FF**. After the hold stage: **setup -5.0 ps at SS**, hold +2.2 ps at FF | signoff-clean, top-signoff-timing (missed) |
+| Clock, top | 941 ps, hold at every corner | clean run: setup +28.7 ps at SS; hold +8.6 ps at SS, **-8.7 ps at TT and -19.6 ps at FF** (157 endpoints at FF), both modes. After the hold stage with estimates, built stage by stage: setup +28.8 ps at SS; hold +13.5 ps at SS, +13.7 ps at TT, +1.7 ps at FF, both modes | signoff-clean (missed), top-hold-estimates |
+| Flat timing across the hierarchy | met at SS and FF in both modes | clean run: setup +11.7 ps at SS; **hold -19.6 ps at FF**. After the hold stage with estimates: setup +14.9 ps at SS, hold +1.7 ps at FF | signoff-clean (missed), top-hold-estimates |
 | Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean |
 | Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean |
 | Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean |
@@ -78,7 +79,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | the eleven runs of the top-level testbench under Verilator (`tb/runs.rst` lists them) |
 | `make bench-reset` | every bench run from random starts of every flop and memory, three seeds |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
-| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing with buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run; runs `top-hold-round`, `top-hold-setup`) |
+| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing, with the nets that it creates on placement estimates and buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run; runs `top-hold-round`, `top-hold-setup`, `top-hold-estimates`) |
 | `make fdtd_tile-check`, `make fdtd_top-check` | the floorplan, constraint and supply checks on a placed level |
 | `make fdtd_tile-views` | the tile's abstract LEF and its SS, TT and FF timing models, each written in a session of its own |
 | `make fdtd_tile-handoff`, `make fdtd_top-handoff` | one level's hand-off views |
@@ -112,9 +113,8 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* Setup at the top after the hold stage: -6.4 ps at SS on one endpoint, `trc_ready` into `u_trace_queue.count[3]`, through a hold buffer (`hold23795`, 71.5 ps) on the port's net. The stage's repair prices a buffer on estimates of its unrouted net; a 40 ps setup margin kept one of two such buffers off that net (run `top-hold-setup`), and sign-off's port budget puts the input 9.5 ps later than the flow's session does (run `top-signoff-timing`). Hold and clock slew, the clean run's two sign-off misses, are met on that database.
 * The flat check's window for the top's registers: the latest register is 58.3 ps after the mean at SS (59.4 at FF) against 47 ps, in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
-* No clean `make signoff` has run since the hold stage was added; the top database of run `top-signoff-timing` was built stage by stage from earlier checkpoints, and sign-off's layout, drop, deck, power and function checks have not been run on it.
+* No clean `make signoff` has finished since the hold stage was added. The one of commit `0f83adf` started on 2026-12-26 at 21:14 UTC; it takes about seven hours, longer than the rest of that session, and is to be resumed in the same checkout with the same command, which rebuilds only what did not finish. The top database of run `top-hold-estimates` was built stage by stage from earlier checkpoints; its drop figures leave out the tiles' power, since the tile's own run was not in its folder.
 * Release 1.0: the tile's `--release` run passes; the top's is to run once its sign-off passes.
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
