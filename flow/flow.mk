@@ -17,7 +17,8 @@ FLOW_BUILD ?= build
 FLOW_SCRIPTS := flow/scripts
 FLOW_LEVELS := $(patsubst flow/%.mk,%,$(filter-out flow/flow.mk,$(wildcard flow/*.mk)))
 
-# Platform
+# Platform, read in place from the machine image's flow installation unless FLOW_HOME names another
+export FLOW_HOME ?= /opt/orfs/flow
 platform.PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 platform.TECH_LEF := $(platform.PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 platform.VT_TAGS := L R SL
