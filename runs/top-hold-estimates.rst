@@ -94,6 +94,23 @@ Flat check, in the same folder:
 
 Flat setup is +14.9 ps at SS (was -5.0) and flat hold +1.7 ps at FF; the register window misses as before (pending row ``flat``).
 
+Hand-off check, in the same folder
+----------------------------------
+
+``make handoff handoff-check`` after the flat check, 22:28 to 22:38 UTC: the top's Liberty at SS and FF, written from this database, against the port timing of the routed database itself.
+
+.. code-block:: text
+
+   corner port group       arc             worst bit            Liberty  database    diff   derated
+   SS     stream inputs    setup           in_data[60] fall     -314.97   -314.97   +0.00   -278.93
+   SS     stream outputs   clock_to_output out_data[93] rise     713.61    714.42   +0.81    750.14
+   SS     trace outputs    clock_to_output trc_data[31] rise     679.01    679.60   +0.59    713.58
+   FF     stream inputs    hold            in_data[10] rise      250.92    250.92   -0.00    272.12
+   FF     stream outputs   clock_to_output out_data[93] rise     423.73    424.24   +0.51    445.45
+   PORT TIMING PASSED: 3220 arcs within 10.0 ps
+
+The largest difference is +0.81 ps, as on the clean run's database (record ``handoff-views``).
+
 What follows
 ------------
 
