@@ -71,5 +71,5 @@ Its tile was built and signed off by its ``--record`` run (SIGNOFF PASS, 27 chec
             exceptions=2 excepted_endpoints=0
    SIGNOFF PASS fdtd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The figures equal those of the first release run, so the tile of commit ``0f83adf`` is the tile of commit ``8b584cd``.
+The figures equal those of the first release run. The tile's final database is byte-identical to that of the clean run of commit ``8b584cd`` (sha256); the two GDS files differ in their bytes and were not compared further.
 Not run: the top's release run, which waits for that clean run's top.
