@@ -8,16 +8,16 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 **The design is not signed off.**
 One clean `make signoff` ran at commit `8b584cd` (run `signoff-clean`): the tile signs off, and the top fails two of sign-off's checks and the project's flat check.
-Since then the top's flow gained a hold stage after the ECO. Its first form missed setup by 6.4 ps on one endpoint (run `top-signoff-timing`). With estimates for the nets that it creates (commit `98afc84`), the top built stage by stage (not from a clean checkout) meets setup (+28.8 ps at SS), hold (+1.7 ps at FF), clock slew, port skew, drop, DRC, routing and LVS in a whole sign-off run (run `top-hold-estimates`). That run does not sign off, since it lacks the tile's own run in its folder and read a pending row that has since been removed. A clean `make signoff` of commit `0f83adf` started on 2026-12-26 and has not finished.
+Since then the top's flow gained a hold stage after the ECO. Its first form missed setup by 6.4 ps on one endpoint (run `top-signoff-timing`). With estimates for the nets that it creates (commit `98afc84`), the top built stage by stage (not from a clean checkout) meets setup (+28.8 ps at SS), hold (+1.7 ps at FF), clock slew, port skew, DRC, routing and LVS in a whole sign-off run (run `top-hold-estimates`). That run does not sign off, since it lacks the tile's own run in its folder (and so reads power and drop without the tiles) and read a pending row that has since been removed. A clean `make signoff` of commit `0f83adf` started on 2026-12-26 and has not finished.
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), and so does `--release` (28 checks, run `release-1.0`), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
 * `fdtd_top`, clean run: SIGNOFF FAIL, 27 checks pass and two fail. Hold misses by 19.6 ps at FF and 8.7 ps at TT, and one register clock pin has 74.7 ps of slew at TT against 60. Drop, cell count, outline, routing, DRC, LVS, port skew and setup all pass. `make flat-checks` fails on the same hold miss and on the top's latest register, 57.9 ps after the mean against 47 ps.
 * `fdtd_top` after the hold stage's first form (run `top-signoff-timing`): sign-off's timing group passes hold (+3.4 ps at FF, +13.7 ps at TT) and clock slew (40.7 ps at TT) and fails setup by 6.4 ps at SS on one endpoint, `trc_ready` through a hold buffer that the new stage priced without its wire.
-* `fdtd_top` after the hold stage with estimates (run `top-hold-estimates`, stage by stage): every check of sign-off's whole run passes on the layout, with setup +28.8 ps at SS and hold +1.7 ps at FF; it fails `slack` only on the pending row of the old setup miss, and `levels` and `record` because the tile's own run is not in that folder. `make flat-checks` passes setup (+14.9 ps at SS) and hold (+1.7 ps at FF) and fails on the top's latest register (+58.3 ps against 47).
+* `fdtd_top` after the hold stage with estimates (run `top-hold-estimates`, stage by stage): every check of sign-off's whole run passes on the layout (power and drop without the tiles' share), with setup +28.8 ps at SS and hold +1.7 ps at FF; it fails `slack` only on the pending row of the old setup miss, and `levels` and `record` because the tile's own run is not in that folder. `make flat-checks` passes setup (+14.9 ps at SS) and hold (+1.7 ps at FF) and fails on the top's latest register (+58.3 ps against 47).
 
 Each miss stands in `signoff/pending` with its figure and cause; the open items below say what comes next.
 Release 1.0 is not made: its top-level `--release` run was not run, since the top's sign-off fails.
-A clean `make signoff` with the hold stage takes about seven hours on this machine (tile 67 minutes, the top's flow about four hours with the ECO and hold stages, sign-off 83 minutes), so it needs a session to itself from its first minutes.
+A clean `make signoff` with the hold stage takes about seven hours on this machine (tile 67 minutes, the top's flow about four hours with the ECO and hold stages, sign-off 83 minutes), which is longer than a session's working time; the run of commit `0f83adf` is resumed in its own checkout, where make's content stamps rebuild only the stages that did not finish.
 
 ## Targets and results
 
