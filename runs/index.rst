@@ -301,7 +301,7 @@ Bench and sign-off runs:
      - setup +28.8 ps at SS, hold +1.7 ps at FF, clock slew, port skew, drop, DRC, routing and LVS met; SIGNOFF FAIL only on a stale pending row and on ``levels`` and ``record``, which want the tile's own run in the same folder; flat: setup +14.9 ps, hold +1.7 ps, the top's latest register +58.3 ps against 47
    * - ``signoff-clean-2``
      - ``make signoff`` in a fresh clone of ``0f83adf`` with an empty ``build/`` (in progress)
-     - tile: SIGNOFF PASS, and its release run; top: flow through global route when the session stopped, to be resumed
+     - tile: SIGNOFF PASS, and its release run; top: flow through detailed route (0 violations), stopped four minutes into the ECO stage, to be resumed
    * - ``release-1.0``
      - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
      - SIGNOFF PASS, 28 checks, at ``8b584cd`` and again at ``0f83adf`` with the same figures; the top's release run not run, since its sign-off has not passed

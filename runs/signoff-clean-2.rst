@@ -5,7 +5,7 @@ Second clean sign-off run, commit 0f83adf (in progress)
 It is the first clean run with the hold stage, in its form with estimates for the nets it creates (record ``top-hold-estimates``).
 A first start at commit ``98afc84`` was stopped after the tile's checks, since that commit's ``signoff/pending`` still held the row for the setup miss that the fix removes, and sign-off fails a row under which nothing fails.
 
-The run takes about seven hours, longer than the session's working time, and was ended by the session's stop while the top's flow was running.
+The run takes about seven hours, longer than the session's working time. It was stopped at 00:50 UTC by SIGTERM to its process group, four minutes into the top's ECO stage, ahead of the session's stop; make deleted that stage's early checkpoint (``make: *** Deleting file 'build/fdtd_top/13_eco.odb'``), so the build holds every stage through detailed route and nothing after it.
 It is to be resumed with the same command in the same checkout: each stage's stamp is a hash over the content of its inputs and settings, so make rebuilds only the stages that did not finish.
 This record gives what had finished; its verdict follows once the run ends.
 
@@ -43,5 +43,9 @@ Finished
      - global route
      - 3,221 s, beside the tile's release run and a CI dry run
      -
+   * - top
+     - detailed route
+     - 23:27 to 00:45 UTC, 4,672 s
+     - 0 violations after the fourth iteration (15,317, 1,062, 441, 5, 0)
 
 From the tree stage on, the clean top is a layout of its own: the stage-by-stage figures (setup +28.8 ps at SS, hold +1.7 ps at FF) predict it, but do not reproduce it.

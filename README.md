@@ -116,6 +116,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The flat check's window for the top's registers: the latest register is 58.3 ps after the mean at SS (59.4 at FF) against 47 ps, in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
 * No clean `make signoff` has finished since the hold stage was added. The one of commit `0f83adf` started on 2026-12-26 at 21:14 UTC; it takes about seven hours, longer than the rest of that session, and is to be resumed in the same checkout with the same command, which rebuilds only what did not finish. The top database of run `top-hold-estimates` was built stage by stage from earlier checkpoints; its drop figures leave out the tiles' power, since the tile's own run was not in its folder.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predict the clean run's top without reproducing it; its hold margin at FF there is 1.7 ps.
+* The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). A run killed by SIGKILL inside the stage would leave that file newer than its stamp, and make would take it as done; on SIGTERM make deletes it. A stage should write to a temporary name and rename at its end; not changed here, since the clean run's commit is fixed.
 * Release 1.0: the tile's `--release` run passes, at `8b584cd` and again on the second clean run's tile at `0f83adf`; the top's is to run once its sign-off passes.
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
