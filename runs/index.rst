@@ -300,8 +300,8 @@ Bench and sign-off runs:
      - ``signoff run signoff/fdtd_top.toml`` (every check) and ``make flat-checks`` on the top after the hold stage with estimates, built stage by stage
      - setup +28.8 ps at SS, hold +1.7 ps at FF, clock slew, port skew, drop, DRC, routing and LVS met; SIGNOFF FAIL only on a stale pending row and on ``levels`` and ``record``, which want the tile's own run in the same folder; flat: setup +14.9 ps, hold +1.7 ps, the top's latest register +58.3 ps against 47
    * - ``signoff-clean-2``
-     - ``make signoff`` in a fresh clone of ``0f83adf`` with an empty ``build/`` (in progress)
-     - tile: SIGNOFF PASS, and its release run; top: flow through detailed route (0 violations), stopped four minutes into the ECO stage, to be resumed
+     - ``make signoff`` in a fresh clone of ``0f83adf`` with an empty ``build/``, stopped once in the top's ECO stage and resumed
+     - tile: SIGNOFF PASS, and its release run; top: SIGNOFF FAIL on one pin's slew alone (337.4 ps at SS against 320), with setup +29.6 ps, hold +5.7 ps at FF, clock slew, port skew, drop, DRC, routing and LVS met; flat check failed on the top's latest register alone (+59.6 ps against 47), flat setup +8.6 ps and hold +1.6 ps
    * - ``release-1.0``
      - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
-     - SIGNOFF PASS, 28 checks, at ``8b584cd`` and again at ``0f83adf`` with the same figures; the top's release run not run, since its sign-off has not passed
+     - SIGNOFF PASS, 28 checks, at ``8b584cd`` and again at ``0f83adf`` with the same figures; the top's release run not run, since its sign-off fails at both commits

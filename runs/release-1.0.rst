@@ -2,7 +2,7 @@ Release 1.0: tile release runs, top not released
 ================================================
 
 Release 1.0 is to be made from the commit whose clean ``make signoff`` run gives SIGNOFF PASS at both levels.
-The clean run at commit ``8b584cd`` (record ``signoff-clean``) signed off the tile and failed the top on hold and one clock-pin slew, so release 1.0 is **not made**.
+The clean run at commit ``8b584cd`` (record ``signoff-clean``) signed off the tile and failed the top on hold and one clock-pin slew, and the clean run at commit ``0f83adf`` (record ``signoff-clean-2``) signed off the tile and failed the top on one signal pin's slew, so release 1.0 is **not made**.
 The tile's release run was made on that run's tile, in the same clone and build folder, once the tile's sign-off had passed and while the top's flow was running.
 
 Commands
@@ -47,7 +47,7 @@ Not run
 Second tile release run, commit ``0f83adf``
 -------------------------------------------
 
-A second clean ``make signoff`` started on 2026-12-26 at 21:14 UTC in a fresh clone of commit ``0f83adf`` with an empty ``build/`` (run ``signoff-clean-2``, still running at the time of this record).
+A second clean ``make signoff`` started on 2026-12-26 at 21:14 UTC in a fresh clone of commit ``0f83adf`` with an empty ``build/`` (run ``signoff-clean-2``).
 Its tile was built and signed off by its ``--record`` run (SIGNOFF PASS, 27 checks, the figures below), and the release run followed in the same clone and build folder while the top's flow went on:
 
 .. list-table::
@@ -72,4 +72,16 @@ Its tile was built and signed off by its ``--record`` run (SIGNOFF PASS, 27 chec
    SIGNOFF PASS fdtd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The figures equal those of the first release run. The tile's final database is byte-identical to that of the clean run of commit ``8b584cd`` (sha256); the two GDS files differ in their bytes and were not compared further.
-Not run: the top's release run, which waits for that clean run's top.
+That run's top then failed its ``--record`` run on ``electrical`` alone (``_80031_/Y``, 337.4 ps of slew at SS against 320 ps, in both modes), so the top's release run was not run on it either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Verdict
+   * - ``signoff run signoff/fdtd_top.toml --release``
+     - not run
+     - the top's ``--record`` run at ``0f83adf`` failed on ``electrical``, and a release run allows nothing open
+
+No tag is set, and the hand-off views that this run's ``make signoff`` wrote stay unreleased.

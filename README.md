@@ -7,44 +7,44 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
 **The design is not signed off.**
-One clean `make signoff` ran at commit `8b584cd` (run `signoff-clean`): the tile signs off, and the top fails two of sign-off's checks and the project's flat check.
-Since then the top's flow gained a hold stage after the ECO. Its first form missed setup by 6.4 ps on one endpoint (run `top-signoff-timing`). With estimates for the nets that it creates (commit `98afc84`), the top built stage by stage (not from a clean checkout) meets setup (+28.8 ps at SS), hold (+1.7 ps at FF), clock slew, port skew, DRC, routing and LVS in a whole sign-off run (run `top-hold-estimates`). That run does not sign off, since it lacks the tile's own run in its folder (and so reads power and drop without the tiles) and read a pending row that has since been removed. A clean `make signoff` of commit `0f83adf` started on 2026-12-26 and has not finished.
+The clean `make signoff` of commit `0f83adf` (run `signoff-clean-2`) signs off the tile and fails the top on one pin's slew, and the project's flat check on the top's register window.
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), and so does `--release` (28 checks, run `release-1.0`), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
-* `fdtd_top`, clean run: SIGNOFF FAIL, 27 checks pass and two fail. Hold misses by 19.6 ps at FF and 8.7 ps at TT, and one register clock pin has 74.7 ps of slew at TT against 60. Drop, cell count, outline, routing, DRC, LVS, port skew and setup all pass. `make flat-checks` fails on the same hold miss and on the top's latest register, 57.9 ps after the mean against 47 ps.
-* `fdtd_top` after the hold stage's first form (run `top-signoff-timing`): sign-off's timing group passes hold (+3.4 ps at FF, +13.7 ps at TT) and clock slew (40.7 ps at TT) and fails setup by 6.4 ps at SS on one endpoint, `trc_ready` through a hold buffer that the new stage priced without its wire.
-* `fdtd_top` after the hold stage with estimates (run `top-hold-estimates`, stage by stage): every check of sign-off's whole run passes on the layout (power and drop without the tiles' share), with setup +28.8 ps at SS and hold +1.7 ps at FF; it fails `slack` only on the pending row of the old setup miss, and `levels` and `record` because the tile's own run is not in that folder. `make flat-checks` passes setup (+14.9 ps at SS) and hold (+1.7 ps at FF) and fails on the top's latest register (+58.3 ps against 47).
+* `fdtd_top`: SIGNOFF FAIL, 28 checks pass and `electrical` fails. One output, `_80031_/Y` in slot 5's feeder, has 337.4 ps of slew at SS against 320 ps, on a net to tile 5 that the ECO stage routed again after its repair. Setup (+29.6 ps at SS), hold at every corner (+5.7 ps at FF), clock slew, port skew, drop, cell count, outline, routing, DRC and LVS pass.
+* `make flat-checks` passes setup (+8.6 ps at SS) and hold (+1.6 ps at FF) in both modes and fails on the top's latest register, 59.6 ps after the mean at SS against 47 ps, after three attempts.
+* Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
 
-Each miss stands in `signoff/pending` with its figure and cause; the open items below say what comes next.
+Both misses stand in `signoff/pending` with their figures and causes; the open items below say what comes next.
 Release 1.0 is not made: its top-level `--release` run was not run, since the top's sign-off fails.
-A clean `make signoff` with the hold stage takes about seven hours on this machine (tile 67 minutes, the top's flow about four hours with the ECO and hold stages, sign-off 83 minutes), which is longer than a session's working time; the run of commit `0f83adf` is resumed in its own checkout, where make's content stamps rebuild only the stages that did not finish.
+A clean `make signoff` takes about eight and a half hours on this machine (the tile 60 minutes, then the top's flow 5.3 hours with the ECO and hold stages, its checks 22 minutes and its sign-off 108 minutes).
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in `runs/`; most come from the clean `make signoff` at commit `8b584cd` (record `runs/signoff-clean.rst`), and those of run `top-signoff-timing` from the top after the hold stage, built stage by stage at commit `708e2f4` (record `runs/top-signoff-timing.rst`).
+Figures are from the clean `make signoff` of commit `0f83adf` (run `signoff-clean-2`, record `runs/signoff-clean-2.rst`) unless the last column names another run.
 Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan flops and clock gates, on layouts extracted by sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean |
-| Clock, top | 941 ps, hold at every corner | clean run: setup +28.7 ps at SS; hold +8.6 ps at SS, **-8.7 ps at TT and -19.6 ps at FF** (157 endpoints at FF), both modes. After the hold stage with estimates, built stage by stage: setup +28.8 ps at SS; hold +13.5 ps at SS, +13.7 ps at TT, +1.7 ps at FF, both modes | signoff-clean (missed), top-hold-estimates |
-| Flat timing across the hierarchy | met at SS and FF in both modes | clean run: setup +11.7 ps at SS; **hold -19.6 ps at FF**. After the hold stage with estimates: setup +14.9 ps at SS, hold +1.7 ps at FF | signoff-clean (missed), top-hold-estimates |
-| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean |
-| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean |
-| Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean |
-| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean |
-| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean |
+| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean-2 |
+| Clock, top | 941 ps, hold at every corner | setup +29.6 ps at SS; hold +11.7 ps at SS, +12.5 ps at TT, +5.7 ps at FF, both modes | signoff-clean-2 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup +8.6 ps at SS, hold +1.6 ps at FF | signoff-clean-2 |
+| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-2 |
+| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-2 |
+| Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean-2 |
+| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean-2 |
+| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean-2 |
 | Tile utilization | 54% | 54.0% of synthesized cells with scan flops (tile-signoff-booth, the same netlist); 60.9% placed with the tree and repair buffers | tile-signoff-booth, signoff-clean |
-| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in the clean run's `fdtd_top-check` | top-signoff-first, signoff-clean |
-| SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (847 of 69,248 cells) | signoff-clean |
-| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean |
-| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean (`fdtd_top-check`) |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.25% on VDD (8.7 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean |
-| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean |
-| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 34.5 ps at SS (34.8 after the hold stage); each tile's registers spread over 38.2 ps; **the top's latest register 57.9 ps after its mean at SS** (58.3 after the hold stage) | signoff-clean, top-signoff-timing (flat check missed) |
-| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 74.7 ps on one pin in the clean run, 40.7 ps after the hold stage | signoff-clean (missed), top-signoff-timing |
-| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,141 flops, each with its tile, shift on the final netlists | signoff-clean |
-| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean |
+| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in `fdtd_top-check` | top-signoff-first, signoff-clean-2 |
+| SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (847 of 69,496 cells) | signoff-clean-2 |
+| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-2 |
+| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-2 (`fdtd_top-check`) |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean-2 |
+| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean-2 |
+| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF; top **337.4 ps at SS on one pin** (`_80031_/Y`), 20.8 fF | signoff-clean-2 (missed) |
+| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 34.2 ps at SS; each tile's registers spread over 38.2 ps; **the top's latest register 59.6 ps after its mean at SS** | signoff-clean-2 (flat check missed) |
+| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 39.9 ps | signoff-clean-2 |
+| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,141 flops, each with its tile, shift on the final netlists | signoff-clean-2 |
+| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-2 |
 
 ## Layout
 
@@ -113,11 +113,12 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The flat check's window for the top's registers: the latest register is 58.3 ps after the mean at SS (59.4 at FF) against 47 ps, in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
-* No clean `make signoff` has finished since the hold stage was added. The one of commit `0f83adf` started on 2026-12-26 at 21:14 UTC; it takes about seven hours, longer than the rest of that session, and is to be resumed in the same checkout with the same command, which rebuilds only what did not finish. The top database of run `top-hold-estimates` was built stage by stage from earlier checkpoints; its drop figures leave out the tiles' power, since the tile's own run was not in its folder.
-* The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predict the clean run's top without reproducing it; its hold margin at FF there is 1.7 ps.
-* The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). A run killed by SIGKILL inside the stage would leave that file newer than its stamp, and make would take it as done; on SIGTERM make deletes it. A stage should write to a temporary name and rename at its end; not changed here, since the clean run's commit is fixed.
-* Release 1.0: the tile's `--release` run passes, at `8b584cd` and again on the second clean run's tile at `0f83adf`; the top's is to run once its sign-off passes.
+* One signal pin of the top over its slew limit: `_80031_/Y`, an AOI21x1 of slot 5's feeder that drives tile 5's `in_data[298]` 112 um away, has 337.4 ps at SS against 320 ps (run `signoff-clean-2`). The ECO stage repairs slew and load on the first routing's extraction and then routes the whole die again, and its report after that routing shows the miss (`eco_after_electrical`); the hold stage, the last one that routes, repairs hold alone. The fix is a slew and load repair in the hold stage ahead of its routing, and a stage failure on any violation that its report still shows. No attempt has been made yet.
+* The flat check's window for the top's registers: the latest register is 59.6 ps after the mean at SS (60.4 at FF) against 47 ps (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
+* The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
+* The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run).
+* The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). A run killed by SIGKILL inside the stage would leave that file newer than its stamp, and make would take it as done; on SIGTERM make deletes it. A stage should write to a temporary name and rename at its end; not changed yet, so that the flow stays that of the clean run's commit.
+* Release 1.0: the tile's `--release` run passes, at `8b584cd` and again on the second clean run's tile at `0f83adf`; the top's was not run, since its `--record` run fails on the slew miss (record `runs/release-1.0.rst`).
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
