@@ -175,7 +175,13 @@ The slew miss is one net, ``g_slot[5].u_feeder.window_data[298]``: an AOI21x1 at
 The ECO stage repairs slew and load on the first routing's extraction and then routes the whole die again, so the net got a new route that nothing repaired.
 The stage's own report after the reroute shows it (``eco_after_electrical``, 337.38 ps, the figure that sign-off reads), and the hold stage repairs hold alone.
 In the stage-by-stage build the same report read 335.4 ps on the same cell, and sign-off there read 309.4 ps after that build's hold stage, so the ECO stage left the same miss in both builds.
-The fix belongs in the hold stage, which is the last one to route: repair slew and load on its extraction before its routing, and fail the stage on any violation left after it. It is not made here, since the run's commit is fixed and a new clean run takes about seven hours.
+Two probes on this run's final database in OpenSTA at SS, with the hold stage's own extraction (``hold_after.spef``), which reads the same 337.38 ps as sign-off:
+
+* ``repair_design -slew_margin 10 -cap_margin 10`` changed nothing (``EST-0027``, no estimated parasitics): on extracted wires alone it does not act, so a slew repair ahead of the hold stage's routing would need estimates on that net.
+* ``replace_cell _80031_ AOI21x1_ASAP7_75t_L``, the same cell in LVT with the same footprint, left no pin over its slew or load limit: ``_80031_/Y`` at 271.5 ps falling and 201.7 ps rising, and setup into ``u_tile_5/in_data[298]`` +193.3 ps. Hold at FF on that path was not read.
+
+So the fix is a swap to a faster flavor of the same footprint for any driver still over its limit on the hold stage's extraction, which needs no new routing, and a stage failure on any violation left after it.
+It is not made here, since the run's commit is fixed and a new clean run takes about eight and a half hours.
 
 Own checks of the top
 ---------------------
@@ -227,4 +233,4 @@ Not run
 
 * The top's ``--release`` run, since the ``--record`` run fails (record ``release-1.0``).
 * ``make handoff-check`` on this build; the hand-off views themselves were written by the run.
-* Any fix of the slew miss. A new clean run of a fixed flow takes about eight and a half hours.
+* The slew fix in the flow, and with it a new clean run, which takes about eight and a half hours.
