@@ -178,7 +178,7 @@ In the stage-by-stage build the same report read 335.4 ps on the same cell, and 
 Two probes on this run's final database in OpenSTA at SS, with the hold stage's own extraction (``hold_after.spef``), which reads the same 337.38 ps as sign-off:
 
 * ``repair_design -slew_margin 10 -cap_margin 10`` changed nothing (``EST-0027``, no estimated parasitics): on extracted wires alone it does not act, so a slew repair ahead of the hold stage's routing would need estimates on that net.
-* ``replace_cell _80031_ AOI21x1_ASAP7_75t_L``, the same cell in LVT with the same footprint, left no pin over its slew or load limit: ``_80031_/Y`` at 271.5 ps falling and 201.7 ps rising, and setup into ``u_tile_5/in_data[298]`` +193.3 ps. Hold at FF on that path was not read.
+* ``replace_cell _80031_ AOI21x1_ASAP7_75t_L``, the same cell in LVT with the same footprint, left no pin over its slew or load limit at SS: ``_80031_/Y`` at 271.5 ps falling and 201.7 ps rising, and setup into ``u_tile_5/in_data[298]`` +193.3 ps. Hold at FF on that path was not read.
 
 So the fix is a swap to a faster flavor of the same footprint for any driver still over its limit on the hold stage's extraction, which needs no new routing, and a stage failure on any violation left after it.
 It is not made here, since the run's commit is fixed and a new clean run takes about eight and a half hours.

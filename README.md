@@ -113,7 +113,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* One signal pin of the top over its slew limit: `_80031_/Y`, an AOI21x1 of slot 5's feeder that drives tile 5's `in_data[298]` 112 um away, has 337.4 ps at SS against 320 ps (run `signoff-clean-2`). The ECO stage repairs slew and load on the first routing's extraction and then routes the whole die again, and its report after that routing shows the miss (`eco_after_electrical`); the hold stage, the last one that routes, repairs hold alone. A probe on the clean run's final database swapped that cell for its LVT twin of the same footprint and read 271.5 ps, within the limit, with no other pin over; `repair_design` on the extracted wires did nothing. The fix is that swap, in the hold stage, for any driver still over its limit on the stage's extraction, with a stage failure on anything left; it is not in the flow yet, and a new clean run must follow.
+* One signal pin of the top over its slew limit: `_80031_/Y`, an AOI21x1 of slot 5's feeder that drives tile 5's `in_data[298]` 112 um away, has 337.4 ps at SS against 320 ps (run `signoff-clean-2`). The ECO stage repairs slew and load on the first routing's extraction and then routes the whole die again, and its report after that routing shows the miss (`eco_after_electrical`); the hold stage, the last one that routes, repairs hold alone. A probe on the clean run's final database swapped that cell for its LVT twin of the same footprint and read 271.5 ps at SS, within the limit, with no other pin over at SS; `repair_design` on the extracted wires did nothing. The fix is that swap, in the hold stage, for any driver still over its limit on the stage's extraction, with a stage failure on anything left; it is not in the flow yet, and a new clean run must follow.
 * The flat check's window for the top's registers: the latest register is 59.6 ps after the mean at SS (60.4 at FF) against 47 ps (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
 * The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run).
