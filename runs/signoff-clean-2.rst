@@ -5,7 +5,7 @@ Second clean sign-off run, commit 0f83adf
 It is the first clean run with the hold stage, in its form with estimates for the nets it creates (record ``top-hold-estimates``).
 A first start at commit ``98afc84`` was stopped after the tile's checks, since that commit's ``signoff/pending`` still held the row for the setup miss that the fix removes, and sign-off fails a row under which nothing fails.
 
-The run takes about seven hours, longer than the session's working time. It was stopped at 00:50 UTC by SIGTERM to its process group, four minutes into the top's ECO stage, ahead of the session's stop; make deleted that stage's early checkpoint (``make: *** Deleting file 'build/fdtd_top/13_eco.odb'``), so the build holds every stage through detailed route and nothing after it.
+The run takes about eight and a half hours. It was stopped at 00:50 UTC by SIGTERM to its process group, four minutes into the top's ECO stage, ahead of the session's stop; make deleted that stage's early checkpoint (``make: *** Deleting file 'build/fdtd_top/13_eco.odb'``), so the build holds every stage through detailed route and nothing after it.
 It was resumed with the same command in the same checkout on 2026-12-27 at 01:54 UTC: each stage's stamp is a hash over the content of its inputs and settings, so make started again at the ECO stage and reran the tile's checks from its finished database. The resumed part ended at 06:53 UTC.
 
 Verdict
