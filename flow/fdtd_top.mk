@@ -1,6 +1,6 @@
 # Flow settings of the top with its eight tiles
 
-fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place cts grt drt eco hold fill final
+fdtd_top.STAGES := synth scan floorplan macros pins pdn gplace stitch place cts grt drt eco hold slew fill final
 fdtd_top.SCRIPTS := top
 fdtd_top.TOP := fdtd_top
 fdtd_top.CLOCK_PERIOD_PS := 941
@@ -155,6 +155,17 @@ fdtd_top.hold.HOLD_MARGIN_PS := 6
 # ports' reference register 9.5 ps later at SS than this two-corner session (runs top-hold-setup,
 # top-signoff-timing, top-hold-estimates)
 fdtd_top.hold.SETUP_MARGIN_PS := 40
+
+# Slew and load round on the hold stage's routing: a driver over its limit, or within 5% of it, at SS or FF
+# takes the next faster flavour of its cell, which has the same footprint and pins, so no wire changes.
+# The clean sign-off run of 0f83adf read 337.4 ps against 320 at SS on one feeder AOI21x1 that the ECO's
+# whole-die routing had loaded, and its LVT twin read 271.5 ps there.
+fdtd_top.slew.NUM_THREADS := 12
+fdtd_top.slew.FAST_EXTRA_LIB_FILES := $(fdtd_top.cts.FAST_EXTRA_LIB_FILES)
+fdtd_top.slew.MIN_CLOCK_ROUTING_LAYER := M4
+fdtd_top.slew.SLEW_MARGIN_PCT := 5
+fdtd_top.slew.CAP_MARGIN_PCT := 5
+fdtd_top.slew.MAX_LISTED_PINS := 200
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
 fdtd_top.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

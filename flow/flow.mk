@@ -64,6 +64,7 @@ flow_helpers.grt := $(FLOW_SCRIPTS)/timing_reports.tcl $(FLOW_SCRIPTS)/corners.t
 flow_helpers.eco := $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/eco_edits.tcl
 flow_helpers.hold := $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/eco_edits.tcl $(FLOW_SCRIPTS)/extract_report.tcl \
   $(FLOW_SCRIPTS)/clock_eco.tcl $(FLOW_SCRIPTS)/top/clock_trunk.tcl
+flow_helpers.slew := $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract_report.tcl
 flow_helpers.final := $(FLOW_SCRIPTS)/timing_reports.tcl
 
 # One stage: level $(1), stage $(2), script $(3), input checkpoint $(4), output $(5), tool command $(6)
