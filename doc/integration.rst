@@ -46,7 +46,7 @@ Clock and reset
 
 ``clk`` is the only clock.
 Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 558.9 ps at SS, 422.2 ps at TT and 344.5 ps at FF (run ``signoff-clean-2``).
+On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 558.9 ps at SS, 422.2 ps at TT and 344.5 ps at FF (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
 The port registers lie within 34.2 ps of that mean at SS, 23.8 ps at TT and 23.3 ps at FF.
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
@@ -59,7 +59,7 @@ Test
 ====
 
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
-Chain ``k`` runs from ``scan_in[k]`` through the top's flops of slot ``k`` (1,758 to 2,393) and then tile ``k``'s chain of 5,748 flops to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (run ``signoff-clean-2``, ``make scan-check-top``).
+Chain ``k`` runs from ``scan_in[k]`` through the top's flops of slot ``k`` (1,758 to 2,393) and then tile ``k``'s chain of 5,748 flops to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``, ``make scan-check-top``).
 ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 4 and 5) delivers its input inverted.
 ``scan_en`` is also the test enable of every clock gate, and is held low in the ``func`` mode.
 
@@ -70,9 +70,9 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
 The chip feeds them at bump sites over the straps.
 The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
 
-Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.5 mW, about 550 mA on each rail at 0.7 V (run ``signoff-clean-2``).
+Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.5 mW, about 550 mA on each rail at 0.7 V (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
 It counts each tile from the tile's own sign-off run (20.08 mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
-Sign-off's static drop, with one source at each bump site below, is 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (run ``signoff-clean-2``).
+Sign-off's static drop, with one source at each bump site below, is 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
 ``make fdtd_top-drop`` draws the map of the top's drop from the same bump points; the final top's map is in ``runs/images/``.
 
 The top's drop is checked with the bump sites below, measured from the lower left corner of the die.
@@ -126,12 +126,13 @@ The flat check across both levels is the one that counts for the paths across th
 Known limits
 ============
 
-The block is not signed off: the clean sign-off run of commit ``0f83adf`` (``signoff-clean-2``) left these misses, each in ``signoff/pending``, on the layout that these notes describe.
+Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0``, on the clean build of ``0f83adf``), and the project's flat check misses on one figure, which stands in ``signoff/pending``:
 
-* One signal pin of the top, ``_80031_/Y`` in slot 5's feeder, has 337.4 ps of slew at SS against the 320 ps limit. It drives tile 5's ``in_data[298]`` 112 um away. Every path through it meets timing, since the top's worst slacks are +29.6 ps for setup and +5.7 ps for hold, but the pin breaks the electrical limit, and the chip must not take this database as final.
 * In the flat check, the top's latest register arrives 59.6 ps after the top's mean at SS (60.4 ps at FF), against the block plan's 47 ps. The port registers lie within 34.2 ps of the mean, which is what the bridge's budgets rest on.
 * Flat hold across the tile's edge has 1.6 ps of margin at FF, on a path from tile 6's trace buffer into slot 6's merge buffer; the top's own sign-off, which reads the tile by its Liberty, gives 5.7 ps there.
 
+* The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
+* The slew stage gave two feeder cells, ``_80031_`` and ``_53834_``, their LVT flavour after routing, so the top's worst signal slew is 300.8 ps at SS against 320 ps (run ``signoff-clean-2-slew``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * A feeder turns a one-cycle bubble in the input stream into two, because its banks alternate read and write cycles (run ``bench-row-cycles``). The slice time is met without stalls; under back-pressure or a gapped input stream the block loses that much more throughput.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.

@@ -27,3 +27,9 @@ Each check that the project writes was run once on an input made to fail it.
    * - ``make ram-test``
      - the RAM wrapper bench built against the kit's own models of the two line-buffer memories
      - 6 reads fail, each reading the complement back as all ones
+   * - the top's slew stage (``flow/scripts/slew.tcl``), run by hand with the stage's own settings on the hold stage's database of the clean build of ``0f83adf``
+     - the flow's constraints with ``set_max_transition 250`` on the design, beyond what flavour swaps can reach
+     - exit 1 before any swap: ``electrical report at SS: all 200 listed max slew pins are under the margin; raise the count``
+   * - the same stage, same database
+     - ``set_max_transition 265`` on the design, with ``MAX_LISTED_PINS`` 2000
+     - exit 1 after three rounds and 44 swaps: ``slew stage: 1046 failures``, every one a pin still over 265 ps at SS; the worst are constant nets, tiles' ``cfg_addr[6]`` at up to 9,613.6 ps and old-word memories' upper ``wd_in`` bits at 4,909.7 ps, each fed by one tie cell, and drivers already in SLVT (``round 3: ... has no faster flavour``); setup and hold were unchanged, and no database was written

@@ -302,6 +302,9 @@ Bench and sign-off runs:
    * - ``signoff-clean-2``
      - ``make signoff`` in a fresh clone of ``0f83adf`` with an empty ``build/``, stopped once in the top's ECO stage and resumed
      - tile: SIGNOFF PASS, and its release run; top: SIGNOFF FAIL on one pin's slew alone (337.4 ps at SS against 320), with setup +29.6 ps, hold +5.7 ps at FF, clock slew, port skew, drop, DRC, routing and LVS met; flat check failed on the top's latest register alone (+59.6 ps against 47), flat setup +8.6 ps and hold +1.6 ps
+   * - ``signoff-clean-2-slew``
+     - the slew stage built on the clean build of ``0f83adf``, then ``make signoff`` at ``d02bed0`` in that clone; every stage through the hold stage is the clean run's, with unchanged inputs
+     - the stage swapped ``_80031_`` (337.4 ps at SS) and ``_53834_`` (307.4 ps) to LVT; tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks), slew 300.8 ps against 320, setup +29.6 ps, hold +5.7 ps at FF; flat check failed on the top's latest register alone (+59.6 ps against 47)
    * - ``release-1.0``
      - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
      - SIGNOFF PASS, 28 checks, at ``8b584cd`` and again at ``0f83adf`` with the same figures; the top's release run not run, since its sign-off fails at both commits
