@@ -306,5 +306,8 @@ Bench and sign-off runs:
      - the slew stage built on the clean build of ``0f83adf``, then ``make signoff`` at ``d02bed0`` in that clone; every stage through the hold stage is the clean run's, with unchanged inputs
      - the stage swapped ``_80031_`` (337.4 ps at SS) and ``_53834_`` (307.4 ps) to LVT; tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks), slew 300.8 ps against 320, setup +29.6 ps, hold +5.7 ps at FF; flat check failed on the top's latest register alone (+59.6 ps against 47)
    * - ``release-1.0``
-     - ``signoff run signoff/fdtd_tile.toml --release`` on the clean run's tile
-     - SIGNOFF PASS, 28 checks, at ``8b584cd`` and again at ``0f83adf`` with the same figures; the top's release run not run, since its sign-off fails at both commits
+     - ``signoff run --release`` on both levels at ``d02bed0``, in the clone of run ``signoff-clean-2-slew``; earlier, the tile's alone at ``8b584cd`` and ``0f83adf``
+     - tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, 6,920 s; release 1.0 is ``d02bed0``, tag ``release-1.0``
+   * - ``signoff-clean-3``
+     - ``make signoff`` in a fresh clone of ``d02bed0`` with an empty ``build/``, under way
+     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-2``; the top's tree stage differs from that run's (mirroring count 25,376 against 25,378); stopped in the top's routing by the session's stop

@@ -150,8 +150,14 @@ Own checks of the top
    FF shift   setup   2566.9 ps  hold      1.6 ps
    FLAT FAIL
 
+Hand-off views
+--------------
+
+``make handoff handoff-check`` in the same clone after the sign-off runs, 11:16 to 11:30 UTC: nothing was rebuilt but the manifest, which lists 18 views.
+The tile's views carry commit ``0f83adf``, since the tile's database is unchanged since that run and each view is rebuilt only when its database's content or its scripts change; the top's carry ``d02bed0``.
+The top's Liberty port arcs match its routed database at SS and FF within 0.80 ps (``PORT TIMING PASSED: 3220 arcs within 10.0 ps``; the largest, ``out_data[119]`` clock to output at SS, 650.57 ps in the Liberty against 651.37 ps on the database).
+
 Not run
 -------
 
-* ``make handoff-check`` on this build; the hand-off views were written by the run.
 * A run of ``d02bed0`` from an empty folder to its end: record ``signoff-clean-3``.

@@ -15,7 +15,7 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
 
 The stages before the slew stage are those of the clean run of `0f83adf` (run `signoff-clean-2`), whose inputs are unchanged at `d02bed0`; a run of `d02bed0` from an empty folder is under way (record `signoff-clean-3`).
-Release 1.0: see run `release-1.0`.
+Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in that clone (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest.
 A clean `make signoff` takes about eight and a half hours on this machine (the tile 60 minutes, then the top's flow 5.3 hours with the ECO, hold and slew stages, its checks 30 minutes and its sign-off 115 minutes).
 
 ## Targets and results
@@ -117,7 +117,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). A run killed by SIGKILL inside the stage would leave that file newer than its stamp, and make would take it as done; on SIGTERM make deletes it. A stage should write to a temporary name and rename at its end; not changed yet, so that the flow stays that of the clean run's commit.
-* Release 1.0: the tile's `--release` run passes, at `8b584cd` and again on the second clean run's tile at `0f83adf`; the top's was not run, since its `--record` run fails on the slew miss (record `runs/release-1.0.rst`).
+* Release 1.0 rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`), with the same inputs as at `d02bed0`; the run of `d02bed0` from an empty folder (record `signoff-clean-3`) had reached the top's routing when this session stopped it, and a later session resumes it.
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
