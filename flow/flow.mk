@@ -68,13 +68,19 @@ flow_helpers.slew := $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract_report.
 flow_helpers.final := $(FLOW_SCRIPTS)/timing_reports.tcl
 
 # One stage: level $(1), stage $(2), script $(3), input checkpoint $(4), output $(5), tool command $(6)
+# A checkpoint that is newer than its stage's time record was left by a run that did not end (a stage may
+# write its checkpoint before its last step, as the ECO stage does), so the stamp is touched and the stage
+# runs again.
 define flow_stage
 $(FLOW_BUILD)/$(1)/stamps/$(notdir $(5)).hash: $(3) $(4) $(flow_helpers.$(2)) $(call flow_files,$(1),$(2)) flow-force
 	@mkdir -p $$(@D) $(dir $(5)) $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	@new=$$@.$$$$$$$$.new; \
 	{ printf '%s\n' $(call flow_env,$(1),$(2)) NUM_THREADS=$(NUM_THREADS); \
 	   sha256sum $(3) $(FLOW_SCRIPTS)/common.tcl $(flow_helpers.$(2)) $(4) $(call flow_files,$(1),$(2)); } | sha256sum > $$$$new; \
-	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi; \
+	if [ -e $(5) ] && ! [ $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(5))).time -nt $(5) ]; then \
+	  echo "[$(1)] $(notdir $(5)) is newer than its run's end record, so that run did not end: it is made again"; \
+	  touch $$@; fi
 
 $(5): $(FLOW_BUILD)/$(1)/stamps/$(notdir $(5)).hash
 	@echo "[$(1)] $(notdir $(5))"

@@ -33,3 +33,6 @@ Each check that the project writes was run once on an input made to fail it.
    * - the same stage, same database
      - ``set_max_transition 265`` on the design, with ``MAX_LISTED_PINS`` 2000
      - exit 1 after three rounds and 44 swaps: ``slew stage: 1046 failures``, every one a pin still over 265 ps at SS; the worst are constant nets, tiles' ``cfg_addr[6]`` at up to 9,613.6 ps and old-word memories' upper ``wd_in`` bits at 4,909.7 ps, each fed by one tie cell, and drivers already in SLVT (``round 3: ... has no faster flavour``); setup and hold were unchanged, and no database was written
+   * - the flow's stage rule (``flow/flow.mk``), in a clone of main with its own build folder after ``make fdtd_tile-scan``
+     - the tile's ``2_scan.odb`` touched after its stage's time record, as a run killed after the ECO stage's first checkpoint leaves its database; then the time record of ``1_synth.v`` deleted
+     - ``[fdtd_tile] 2_scan.odb is newer than its run's end record, so that run did not end: it is made again`` and the scan stage ran again; then the same line for ``1_synth.v``, whose run wrote the same netlist, so the scan stage did not run again; with neither change, ``make fdtd_tile-scan`` ran nothing

@@ -116,7 +116,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The flat check's window for the top's registers: the latest register is 59.6 ps after the mean at SS (60.4 at FF) against 47 ps (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
 * The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
-* The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). A run killed by SIGKILL inside the stage would leave that file newer than its stamp, and make would take it as done; on SIGTERM make deletes it. A stage should write to a temporary name and rename at its end; not changed yet, so that the flow stays that of the clean run's commit.
+* The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
 * Release 1.0 rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`), with the same inputs as at `d02bed0`; the run of `d02bed0` from an empty folder (record `signoff-clean-3`) had reached the top's routing when this session stopped it, and a later session resumes it.
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
