@@ -5,7 +5,7 @@ NUM_THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 export OPENBLAS_NUM_THREADS := 1
 
-.PHONY: all cases cases-check model-test ci ci-function ci-flow ci-early
+.PHONY: all cases cases-check model-test ci ci-tests ci-function ci-flow ci-early ci-early-tile ci-early-top
 
 all: fdtd_top-place
 
@@ -30,10 +30,16 @@ include signoff/checks/flat.mk
 include flow/handoff/handoff.mk
 include flow/drop/drop.mk
 
-# Checks of every landing; sign-off's function checks run beside the flow
-ci: model-test cases-check ram-test reset-x-check bench-reset
-	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-early
+# Checks of every landing, side by side: the tests one after another, sign-off's function checks, and both
+# levels' flow, each level's check and early sign-off starting once its placed database is there. The tile's
+# views gate the top's synthesis through the top's stage inputs.
+CI_JOBS ?= 8
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-tests ci-function ci-flow
+
+ci-tests:
+	$(MAKE) -j 1 model-test cases-check ram-test reset-x-check bench-reset
 
 ci-function:
 	signoff run signoff/fdtd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(SIGNOFF_JOBS)
@@ -43,11 +49,15 @@ ci-function:
 CI_FLOW := CHECK_STAGE=place VIEWS_FROM=cts
 
 ci-flow:
-	$(MAKE) fdtd_tile-views fdtd_tile-check fdtd_top-check $(CI_FLOW)
+	$(MAKE) fdtd_tile-views fdtd_tile-check fdtd_top-check ci-early $(CI_FLOW)
 
-ci-early:
-	signoff run signoff/fdtd_tile.toml --early $(call flow_checkpoint,fdtd_tile,place) --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
-	signoff run signoff/fdtd_top.toml --early $(call flow_checkpoint,fdtd_top,place) --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(call flow_checkpoint,fdtd_tile,place)
+	signoff run signoff/fdtd_tile.toml --early $< --out build/signoff/ci_tile_early -j $(SIGNOFF_JOBS)
+
+ci-early-top: $(call flow_checkpoint,fdtd_top,place)
+	signoff run signoff/fdtd_top.toml --early $< --out build/signoff/ci_top_early -j $(SIGNOFF_JOBS)
 
 # Small pictures of each level's final layout for the documents
 .PHONY: pictures
