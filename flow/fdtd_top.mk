@@ -166,6 +166,9 @@ fdtd_top.slew.MIN_CLOCK_ROUTING_LAYER := M4
 fdtd_top.slew.SLEW_MARGIN_PCT := 5
 fdtd_top.slew.CAP_MARGIN_PCT := 5
 fdtd_top.slew.MAX_LISTED_PINS := 200
+# Setup margin at SS for the same swaps: sign-off read the trc_ready path of the clean run of d02bed0 2.6 ps
+# worse than OpenRCX with the same reference rule (record signoff-clean-3)
+fdtd_top.slew.SETUP_MARGIN_PS := 10
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
 fdtd_top.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -309,5 +309,8 @@ Bench and sign-off runs:
      - ``signoff run --release`` on both levels at ``d02bed0``, in the clone of run ``signoff-clean-2-slew``; earlier, the tile's alone at ``8b584cd`` and ``0f83adf``
      - tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, 6,920 s; release 1.0 is ``d02bed0``, tag ``release-1.0``
    * - ``signoff-clean-3``
-     - ``make signoff`` in a fresh clone of ``d02bed0`` with an empty ``build/``, under way
-     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-2``; the top's tree stage differs from that run's (mirroring count 25,376 against 25,378); stopped in the top's routing by the session's stop
+     - ``make signoff`` in a fresh clone of ``d02bed0`` with an empty ``build/``, stopped once in the top's ECO stage and resumed
+     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-2``; the top's tree stage differs from that run's (mirroring count 25,376 against 25,378); top SIGNOFF FAIL on setup alone, -1.5 ps at SS behind ``trc_ready``, since the flow's routed stages chose the ports' reference register before reading parasitics (41 ps of input slack that sign-off does not give); hold +5.7 ps at FF, port skew 42.4 ps, drop, DRC, routing and LVS met; flat check failed on the top's latest register at FF alone (+50.0 ps against 47; +45.6 ps at SS), flat setup +1.0 ps and hold +3.0 ps
+   * - ``signoff-clean-3-slew-fix``
+     - the slew stage with the reference fix and setup swaps, fill and final, by hand on run ``signoff-clean-3``'s hold database, then sign-off's ``slack`` and ``electrical`` checks
+     - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged

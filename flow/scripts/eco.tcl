@@ -7,17 +7,14 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
 
 read_db $::env(INPUT)
-read_corners
 
-# The routed wires, extracted by OpenRCX as the hand-off views are, for both corners
+# The routed wires, extracted by OpenRCX as the hand-off views are; the SPEF's path
 proc extract_routed {} {
   set spef [file join $::env(BUILD_DIR) eco.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
+  return $spef
 }
 
 proc eco_summary {name} {
@@ -34,7 +31,7 @@ proc eco_summary {name} {
 # Extraction drops the router's patches from the database, so each checkpoint is written before it.
 # The ECO of the second routed top saved after extraction and lost them (40,622 M2 minimum-area markers).
 save_checkpoint
-extract_routed
+read_corners [extract_routed]
 set summary [eco_summary before]
 puts $summary
 set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
@@ -90,7 +87,10 @@ detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -drc_report_iter_s
 check_antennas -report_file $::env(REPORTS)/eco_antennas.txt
 save_checkpoint
 
-extract_routed
+set spef [extract_routed]
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 append summary \n[eco_summary after]
 append summary "\n[llength $moved] new or resized cells, $rerouted nets routed again"
 report_to eco_summary.txt puts $summary

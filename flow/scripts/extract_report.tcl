@@ -6,13 +6,10 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(EXTRACT_DB)
-read_corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_corners $::env(SPEF)
 set lines {}
 foreach corner {SS FF} {
   set scene [sta::find_scene $corner]

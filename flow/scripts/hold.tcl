@@ -24,11 +24,8 @@ proc extract_child {db label} {
 }
 
 read_db $::env(INPUT)
-read_corners
 set spef [extract_child $::env(INPUT) hold_before]
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
+read_corners $spef
 set block [ord::get_db_block]
 set old_masters [eco_masters]
 global_route -start_incremental

@@ -6,6 +6,11 @@
 # at either corner, for the next faster threshold flavour of the same cell (R to L, L to SL). The flavours
 # of a cell share its footprint and its pin shapes, so no cell moves, no wire changes, and the extraction
 # that the stage times on stays that of its output.
+# Setup gets the same swaps: the cells on the worst path of each endpoint whose slack at SS is under its
+# margin, with the port budgets referred to the register that the routed wires put nearest the mean, as
+# sign-off refers them. On the clean run of d02bed0, sign-off's own extraction and its choice of that
+# register at SS alone read trc_ready into u_trace_queue.count[3] at -1.5 ps, where this stage's OpenRCX
+# parasitics read +1.05 ps; the margin covers that difference.
 # The stage fails when a limit is still broken after the swaps, which a driver with no faster flavour
 # leaves, or when setup at SS or hold at FF is negative after them, and it lists every swap.
 # The database passes through unchanged when nothing is within the margins.
@@ -14,7 +19,6 @@ source [file join [file dirname [info script]] corners.tcl]
 set script_dir [file dirname [info script]]
 
 read_db $::env(INPUT)
-read_corners
 
 # The routed wires, extracted in a session of their own (extract_report.tcl), since extraction in this
 # session would drop the router's patches from the database that it writes
@@ -23,9 +27,7 @@ set ::env(SPEF) [file join $::env(BUILD_DIR) slew_before.spef]
 set ::env(LABEL) slew_before
 exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
   [file join $script_dir extract_report.tcl] >@ stdout 2>@ stderr
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_corners $::env(SPEF)
 
 # The pins of one corner whose slew or load slack is under the margin, as a list of
 # {check pin limit value slack}, read from report_check_types. Every line of the report must parse.
@@ -107,6 +109,25 @@ proc driver_inst {pin_name} {
   error "net [$net getName] of $pin_name has no driving cell pin"
 }
 
+# The endpoints at SS whose setup slack is under the margin, and the cells of their worst paths that a
+# swap may speed up: flops, clock gates, latches and hold buffers are left as they are
+proc setup_cells {margin_ps max_count} {
+  set ends [find_timing_paths -path_delay max -scenes SS -group_path_count $max_count -endpoint_path_count 1 \
+    -slack_max $margin_ps]
+  set cells [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[string match hold* $name] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} continue
+      dict set cells $name $master
+    }
+  }
+  return [list [llength $ends] $cells]
+}
+
 proc timing_line {label} {
   return [format "%s: setup at SS %.2f ps, hold at FF %.2f ps, hold at SS %.2f ps" $label \
     [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}] \
@@ -143,6 +164,27 @@ for {set round 1} {$round <= 3} {incr round} {
     replace_cell $name $new
     incr swaps
     lappend lines "round $round: $name $old -> $new"
+  }
+  if {$swaps == $swapped} break
+}
+
+# Setup at SS under its margin: the cells of each such endpoint's worst path take their next faster flavour
+set setup_margin $::env(SETUP_MARGIN_PS)
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [setup_cells $setup_margin $max_count] ends cells
+  if {!$ends} break
+  if {$ends >= $max_count} {
+    error "setup at SS: all $ends listed endpoints are under the margin; raise the count"
+  }
+  lappend lines [format "setup round %d: %d endpoints under %.1f ps at SS, worst %.2f ps" $round $ends \
+    $setup_margin [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]]
+  set swapped $swaps
+  dict for {name master} $cells {
+    set new [faster_master $master]
+    if {$new eq ""} continue
+    replace_cell $name $new
+    incr swaps
+    lappend lines "setup round $round: $name $master -> $new"
   }
   if {$swaps == $swapped} break
 }

@@ -14,7 +14,9 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 * `make flat-checks` passes setup (+8.6 ps at SS) and hold (+1.6 ps at FF) in both modes and fails on the top's latest register, 59.6 ps after the mean at SS against 47 ps, after three attempts; it stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
 
-The stages before the slew stage are those of the clean run of `0f83adf` (run `signoff-clean-2`), whose inputs are unchanged at `d02bed0`; a run of `d02bed0` from an empty folder is under way (record `signoff-clean-3`).
+The stages before the slew stage are those of the clean run of `0f83adf` (run `signoff-clean-2`), whose inputs are unchanged at `d02bed0`.
+The run of `d02bed0` from an empty folder (record `signoff-clean-3`) built a top of its own, since the tree stage does not repeat exactly. Its tile signs off. Its top gives SIGNOFF FAIL on setup alone: -1.5 ps at SS on two endpoints behind `trc_ready`. The cause is that the flow's routed stages read the constraints before the parasitics, so the ports' reference register was chosen on cell delays alone, and the flow saw 41 ps more setup slack on every input path than sign-off gives.
+The flow after `6d9fa56` reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps. On that run's hold database the stage took the path from +1.05 to +9.23 ps (record `signoff-clean-3-slew-fix`). That flow has not yet been run from an empty folder, so no `make signoff` at one commit from an empty folder has passed yet.
 Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in that clone (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest.
 A clean `make signoff` takes about eight and a half hours on this machine (the tile 60 minutes, then the top's flow 5.3 hours with the ECO, hold and slew stages, its checks 30 minutes and its sign-off 115 minutes).
 
@@ -93,7 +95,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | both levels rebuilt to GDS, then every check above (besides the drop estimate) and `signoff run --record` on the tile and the top, listing what failed at the end; it takes hours |
 | `make pictures` | the layout pictures in `doc/images/` |
 
-`.ci/run` installs what the checks use and calls `make ci`.
+`.ci/run` installs what the checks use and calls `make ci`. A dry run of commit `8b5ce97` in a fresh clone with an empty HOME took 1,448 s beside the top's ECO stage on 12 threads; the earlier order, with the tests, checks and views one after another, took 2,330 s in the same conditions.
 
 ## Contents
 
@@ -113,11 +115,12 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The flat check's window for the top's registers: the latest register is 59.6 ps after the mean at SS (60.4 at FF) against 47 ps (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
+* The flat check's window for the top's registers: the latest register is 50.0 ps after the mean at FF and 45.6 ps at SS against 47 ps on the clean run of `d02bed0` (record `signoff-clean-3`), and 59.6 ps at SS (60.4 at FF) on that of `0f83adf` (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
 * The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.0 rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`), with the same inputs as at `d02bed0`; the run of `d02bed0` from an empty folder (record `signoff-clean-3`) had reached the top's routing when this session stopped it, and a later session resumes it.
+* Release 1.0 rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`), with the same inputs as at `d02bed0`. The run of `d02bed0` from an empty folder (record `signoff-clean-3`) made a different top, which misses setup at SS by 1.5 ps behind `trc_ready`.
+* The port reference fix (routed stages read the parasitics before the constraints) changes the ECO, hold and slew stages and the global route's inputs. Only the slew stage has run with it (record `signoff-clean-3-slew-fix`). The ECO and hold stages with the new reading order have not run, nor has any stage after them from an empty folder.
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
