@@ -102,6 +102,10 @@ The flow's stage rule now does this itself (commit ``6d9fa56``, record ``checks-
      - 362 s
      - 18 views in the manifest; ``PORT TIMING PASSED: 3220 arcs within 10.0 ps``, the largest difference 0.81 ps
 
+The top's layout, drawn by ``make pictures`` in the clone from its final database (the tile's picture is byte-identical to the committed one):
+
+.. image:: images/top-signoff-clean-3.png
+
 The top's sign-off
 ------------------
 
