@@ -313,4 +313,4 @@ Bench and sign-off runs:
      - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-2``; the top's tree stage differs from that run's (mirroring count 25,376 against 25,378); top SIGNOFF FAIL on setup alone, -1.5 ps at SS behind ``trc_ready``, since the flow's routed stages chose the ports' reference register before reading parasitics (41 ps of input slack that sign-off does not give); hold +5.7 ps at FF, port skew 42.4 ps, drop, DRC, routing and LVS met; flat check failed on the top's latest register at FF alone (+50.0 ps against 47; +45.6 ps at SS), flat setup +1.0 ps and hold +3.0 ps
    * - ``signoff-clean-3-slew-fix``
      - the slew stage with the reference fix and setup swaps, fill and final, by hand on run ``signoff-clean-3``'s hold database, then sign-off's ``slack`` and ``electrical`` checks
-     - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged
+     - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged; sign-off's ``slack`` and ``electrical`` pass, setup +6.6 ps at SS (-1.5 ps before), hold +5.7 ps at FF

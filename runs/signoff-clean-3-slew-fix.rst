@@ -31,3 +31,20 @@ Its setup before the swaps, +1.05 ps, is what the probe of record ``signoff-clea
 The second round found the one endpoint left under the margin on cells that were already swapped or are left alone (the port's SLVT buffer and the hold buffer), and stopped.
 The worst slew after the swaps is 300.4 ps at SS on ``_53832_/Y`` and the worst load 19.0 fF, as before.
 Seen to fail on a bad input (record ``checks-bad-inputs``).
+
+Sign-off's timing of the result
+-------------------------------
+
+``signoff run signoff/fdtd_top.toml --only slack,electrical --out`` a folder of its own, 1,084 s:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1080 s
+   PASS  slack        36 of 36 items passed, 1081 s
+   figures: period_ns=0.941 setup_slack_ns=0.006649 hold_slack_ns=0.005667
+   SIGNOFF PARTIAL fdtd_top (not signed off): 2 passed; not run: ...
+
+Setup at SS is +6.6 ps (``trc_ready`` into ``u_trace_queue.u_output_gate.u_icg/ENA``), where the same database before the stage read -1.5 ps; ``trc_ready`` into ``u_trace_queue.count[3]`` is now +6.6 ps too.
+Hold is +5.7 ps at FF and +13.3 ps at SS, as before; the worst slew is 300.4 ps at SS.
+Sign-off read the swapped path 2.6 ps below this stage's OpenRCX figure (+9.23 ps), the same difference as before the swaps.
+Only these two checks ran, so this is no sign-off of the layout: the whole top and the flat check have not been run on it, and the ECO and hold stages that made its input read the constraints before the parasitics, as the flow no longer does.

@@ -202,7 +202,7 @@ Commit after ``6d9fa56``, not yet run from an empty folder:
 * ``read_corners`` (``flow/scripts/corners.tcl``) takes the routed stage's SPEF and reads it ahead of the constraints; the ECO stage extracts first and then reads the corners, and the hold, slew and extraction-report sessions read their child's SPEF first.
 * The slew stage also swaps to the next faster flavour every cell but flops, clock gates and hold buffers on the worst path of each endpoint whose setup slack at SS is under 10 ps (``SETUP_MARGIN_PS``), up to three rounds, which covers the 2.6 ps between OpenRCX and sign-off.
 
-The slew stage as fixed, run by hand with the stage's settings on this run's hold database (record ``signoff-clean-3-slew-fix``), reads setup +1.05 ps at SS before its swaps and +9.23 ps after seven swaps on the ``trc_ready`` path, with hold at FF unchanged at +5.67 ps.
+The slew stage as fixed, run by hand with the stage's settings on this run's hold database (record ``signoff-clean-3-slew-fix``), reads setup +1.05 ps at SS before its swaps and +9.23 ps after seven swaps on the ``trc_ready`` path, with hold at FF unchanged at +5.67 ps; sign-off's ``slack`` and ``electrical`` checks on the result pass, with setup +6.6 ps at SS.
 
 Figures not copied
 ------------------
