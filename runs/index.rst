@@ -314,3 +314,6 @@ Bench and sign-off runs:
    * - ``signoff-clean-3-slew-fix``
      - the slew stage with the reference fix and setup swaps, fill and final, by hand on run ``signoff-clean-3``'s hold database, then sign-off's ``slack`` and ``electrical`` checks
      - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged; sign-off's ``slack`` and ``electrical`` pass, setup +6.6 ps at SS (-1.5 ps before), hold +5.7 ps at FF
+   * - ``signoff-clean-4``
+     - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, under way
+     - the tile's synthesis, scan and tree databases byte-identical to run ``signoff-clean-3``'s, its global route not; a later session resumes it
