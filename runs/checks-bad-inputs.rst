@@ -36,6 +36,6 @@ Each check that the project writes was run once on an input made to fail it.
    * - the flow's stage rule (``flow/flow.mk``), in a clone of main with its own build folder after ``make fdtd_tile-scan``
      - the tile's ``2_scan.odb`` touched after its stage's time record, as a run killed after the ECO stage's first checkpoint leaves its database; then the time record of ``1_synth.v`` deleted
      - ``[fdtd_tile] 2_scan.odb is newer than its run's end record, so that run did not end: it is made again`` and the scan stage ran again; then the same line for ``1_synth.v``, whose run wrote the same netlist, so the scan stage did not run again; with neither change, ``make fdtd_tile-scan`` ran nothing
-   * - the top's slew stage with its setup swaps (``flow/scripts/slew.tcl`` after ``6d9fa56``), run by hand with the stage's settings on the hold stage's database of the clean run of ``d02bed0`` (record ``signoff-clean-3``)
+   * - the top's slew stage with its setup swaps (``flow/scripts/slew.tcl`` of ``9baa48a``), run by hand with the stage's settings on the hold stage's database of the clean run of ``d02bed0`` (record ``signoff-clean-3``)
      - ``SETUP_MARGIN_PS`` 300, a margin that most endpoints are under
      - exit 1 after the slew swaps: ``setup at SS: all 200 listed endpoints are under the margin; raise the count``, and no database written; with the committed margin of 10 ps the same run passed (record ``signoff-clean-3-slew-fix``)

@@ -1,7 +1,7 @@
 Slew stage with the port reference fix, on the hold database of run signoff-clean-3
 ====================================================================================
 
-The slew stage as changed after commit ``6d9fa56`` (its session reads the SPEF ahead of the constraints, and it swaps cells on setup paths under a margin) was run by hand, with the stage's settings from ``flow/fdtd_top.mk`` and 12 threads, on the hold stage's database of run ``signoff-clean-3`` (commit ``d02bed0``, built from an empty folder), into a folder of its own under ``/var/cache``.
+The slew stage of commit ``9baa48a`` (its session reads the SPEF ahead of the constraints, and it swaps cells on setup paths under a margin) was run by hand, with the stage's settings from ``flow/fdtd_top.mk`` and 12 threads, on the hold stage's database of run ``signoff-clean-3`` (commit ``d02bed0``, built from an empty folder), into a folder of its own under ``/var/cache``.
 Fill and final ran after it by hand with their settings, and ``signoff run signoff/fdtd_top.toml --only slack,electrical`` read the result in a clone of main whose build folder held that final database and GDS with the clean run's netlist and tile.
 It is a check of the fix on one layout, not a run of the flow from an empty folder.
 

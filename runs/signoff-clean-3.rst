@@ -197,7 +197,7 @@ Earlier records put the flow's difference from sign-off on the ports at 9.5 ps a
 Fix
 ---
 
-Commit after ``6d9fa56``, not yet run from an empty folder:
+Commit ``9baa48a``, not yet run from an empty folder:
 
 * ``read_corners`` (``flow/scripts/corners.tcl``) takes the routed stage's SPEF and reads it ahead of the constraints; the ECO stage extracts first and then reads the corners, and the hold, slew and extraction-report sessions read their child's SPEF first.
 * The slew stage also swaps to the next faster flavour every cell but flops, clock gates and hold buffers on the worst path of each endpoint whose setup slack at SS is under 10 ps (``SETUP_MARGIN_PS``), up to three rounds, which covers the 2.6 ps between OpenRCX and sign-off.

@@ -16,7 +16,7 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 The stages before the slew stage are those of the clean run of `0f83adf` (run `signoff-clean-2`), whose inputs are unchanged at `d02bed0`.
 The run of `d02bed0` from an empty folder (record `signoff-clean-3`) built a top of its own, since the tree stage does not repeat exactly. Its tile signs off. Its top gives SIGNOFF FAIL on setup alone: -1.5 ps at SS on two endpoints behind `trc_ready`. The cause is that the flow's routed stages read the constraints before the parasitics, so the ports' reference register was chosen on cell delays alone, and the flow saw 41 ps more setup slack on every input path than sign-off gives.
-The flow after `6d9fa56` reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps. On that run's hold database the stage took the path from +1.05 to +9.23 ps, and sign-off's timing checks then passed with setup +6.6 ps at SS and hold +5.7 ps at FF (record `signoff-clean-3-slew-fix`; only those checks ran). That flow's run from an empty folder (record `signoff-clean-4`, commit `9507b98`) started in this session and is resumed by a later one, so no `make signoff` at one commit from an empty folder has passed yet.
+The flow from commit `9baa48a` on reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps. On that run's hold database the stage took the path from +1.05 to +9.23 ps, and sign-off's timing checks then passed with setup +6.6 ps at SS and hold +5.7 ps at FF (record `signoff-clean-3-slew-fix`; only those checks ran). That flow's run from an empty folder (record `signoff-clean-4`, commit `9507b98`) started in this session and is resumed by a later one, so no `make signoff` at one commit from an empty folder has passed yet.
 Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in that clone (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest.
 A clean `make signoff` takes about eight and a half hours on this machine (the tile 60 minutes, then the top's flow 5.3 hours with the ECO, hold and slew stages, its checks 30 minutes and its sign-off 115 minutes).
 
