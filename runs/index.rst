@@ -316,4 +316,4 @@ Bench and sign-off runs:
      - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged; sign-off's ``slack`` and ``electrical`` pass, setup +6.6 ps at SS (-1.5 ps before), hold +5.7 ps at FF
    * - ``signoff-clean-4``
      - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, under way
-     - the tile's synthesis, scan and tree databases byte-identical to run ``signoff-clean-3``'s, its global route not; a later session resumes it
+     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-3``, its views byte-identical; the top's tree stage differs (mirroring count 25,378); stopped in the top's global route; a later session resumes it

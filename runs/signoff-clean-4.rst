@@ -24,5 +24,17 @@ State at the time of this record
      - global route, 608 s
      - differs from run ``signoff-clean-3``'s database, as the tile's global route did between the earlier clean runs (README, open items)
    * - tile
-     - detailed route
-     - running when this record was written
+     - detailed route (1,738 s), fill, final, views
+     - the SS, TT and FF views byte-identical to run ``signoff-clean-3``'s
+   * - tile
+     - ``reset-x-check``, ``fdtd_tile-check``, ``targets-tile``, ``scan-check-tile``, ``signoff run signoff/fdtd_tile.toml --record``
+     - all pass, SIGNOFF PASS (27 checks), with the figures of ``signoff-clean-3`` (setup +14.9 ps, hold +8.8 ps, 20.08 mW)
+   * - top
+     - synthesis to placement
+     - byte-identical to run ``signoff-clean-3``'s checkpoints
+   * - top
+     - clock tree
+     - differs from run ``signoff-clean-3``'s: ``[INFO DPL-0020] Mirrored 25378 instances`` against 25376 there
+   * - top
+     - global route
+     - running at 18:58 UTC, when this record was written; the session's stop ends it
