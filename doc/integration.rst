@@ -130,6 +130,7 @@ Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0`
 
 * In the flat check, the top's latest register arrives 59.6 ps after the top's mean at SS (60.4 ps at FF), against the block plan's 47 ps. The port registers lie within 34.2 ps of the mean, which is what the bridge's budgets rest on.
 * Flat hold across the tile's edge has 1.6 ps of margin at FF, on a path from tile 6's trace buffer into slot 6's merge buffer; the top's own sign-off, which reads the tile by its Liberty, gives 5.7 ps there.
+* The clean run of commit ``9507b98`` from an empty folder (run ``signoff-clean-4``), whose flow is the release's with the port reference fix, also gives SIGNOFF PASS at both levels, with the same miss: the top's latest register 59.1 ps after the mean at SS and 59.9 ps at FF; there flat hold has 2.9 ps at FF on the same path, the top's sign-off 4.6 ps, and the port registers lie within 35.0 ps of the mean. No release names that build yet.
 
 * The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
 * The slew stage gave two feeder cells, ``_80031_`` and ``_53834_``, their LVT flavour after routing, so the top's worst signal slew is 300.8 ps at SS against 320 ps (run ``signoff-clean-2-slew``).

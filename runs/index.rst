@@ -315,5 +315,5 @@ Bench and sign-off runs:
      - the slew stage with the reference fix and setup swaps, fill and final, by hand on run ``signoff-clean-3``'s hold database, then sign-off's ``slack`` and ``electrical`` checks
      - setup at SS +1.05 ps before the swaps and +9.23 ps after seven on the ``trc_ready`` path (OpenRCX), hold at FF +5.67 ps unchanged; sign-off's ``slack`` and ``electrical`` pass, setup +6.6 ps at SS (-1.5 ps before), hold +5.7 ps at FF
    * - ``signoff-clean-4``
-     - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, under way
-     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-3``, its views byte-identical; the top's tree stage differs (mirroring count 25,378); stopped in the top's global route; a later session resumes it
+     - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, stopped once in the top's global route and resumed
+     - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-3``, its views byte-identical; the top's tree stage differs from that run's (mirroring count 25,378); top SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold +4.6 ps at FF, port skew 35.0 ps, slew 300.4 ps, drop 1.25%/0.98%, 386.5 mW, routing, DRC and LVS clean; every project check passes but the flat check, which fails on the top's latest register alone (+59.1 ps at SS, +59.9 ps at FF against 47), flat setup +7.4 ps and hold +2.9 ps

@@ -6,19 +6,17 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-**Both levels give SIGNOFF PASS; the project's flat check misses on one figure.**
-`make signoff` at commit `d02bed0`, on the build folder that the clean run of `0f83adf` had filled from empty, with the new slew stage and everything after it run at `d02bed0` (run `signoff-clean-2-slew`):
+**Both levels give SIGNOFF PASS from one clean `make signoff`; the project's flat check misses on one figure.**
+`make signoff` in a fresh clone of commit `9507b98` with an empty build folder, stopped once in the top's global route and resumed with the same command (run `signoff-clean-4`, record `runs/signoff-clean-4.rst`; the later commits change records and documents only):
 
-* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), and so does `--release` (28 checks, run `release-1.0`), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
-* `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +29.6 ps at SS, hold at every corner (+5.7 ps at FF), signal slew 300.8 ps at SS against 320 after the slew stage's two LVT swaps, clock slew, port skew, drop, cell count, outline, routing, DRC and LVS.
-* `make flat-checks` passes setup (+8.6 ps at SS) and hold (+1.6 ps at FF) in both modes and fails on the top's latest register, 59.6 ps after the mean at SS against 47 ps, after three attempts; it stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
+* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
+* `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold at every corner (+4.6 ps at FF), signal slew 300.4 ps at SS against 320, clock slew, port skew (35.0 ps against 47.05), drop, cell count, outline, routing, DRC and LVS.
+* `make flat-checks` passes setup (+7.4 ps at SS) and hold (+2.9 ps at FF) in both modes and fails on the top's latest register, 59.1 ps after the mean at SS and 59.9 ps at FF against 47 ps, after three attempts; it stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
 
-The stages before the slew stage are those of the clean run of `0f83adf` (run `signoff-clean-2`), whose inputs are unchanged at `d02bed0`.
-The run of `d02bed0` from an empty folder (record `signoff-clean-3`) built a top of its own, since the tree stage does not repeat exactly. Its tile signs off. Its top gives SIGNOFF FAIL on setup alone: -1.5 ps at SS on two endpoints behind `trc_ready`. The cause is that the flow's routed stages read the constraints before the parasitics, so the ports' reference register was chosen on cell delays alone, and the flow saw 41 ps more setup slack on every input path than sign-off gives.
-The flow from commit `9baa48a` on reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps. On that run's hold database the stage took the path from +1.05 to +9.23 ps, and sign-off's timing checks then passed with setup +6.6 ps at SS and hold +5.7 ps at FF (record `signoff-clean-3-slew-fix`; only those checks ran). That flow's run from an empty folder (record `signoff-clean-4`, commit `9507b98`) started in this session and is resumed by a later one, so no `make signoff` at one commit from an empty folder has passed yet.
-Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in that clone (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest.
-A clean `make signoff` takes about eight and a half hours on this machine (the tile 60 minutes, then the top's flow 5.3 hours with the ECO, hold and slew stages, its checks 30 minutes and its sign-off 115 minutes).
+The run of `d02bed0` from an empty folder (record `signoff-clean-3`) had missed setup at the top by 1.5 ps behind `trc_ready`, since the flow's routed stages read the constraints before the parasitics and so chose the ports' reference register on cell delays alone. The flow from commit `9baa48a` on reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps at SS; on run `signoff-clean-4` the flow's last setup and hold figures equal sign-off's.
+Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest. The release bars have not been run on the build of `signoff-clean-4`.
+A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-4`: the tile 47 minutes, the top's flow about 4.4 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 72 minutes).
 
 ## Targets and results
 
@@ -27,9 +25,9 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean-2-slew |
-| Clock, top | 941 ps, hold at every corner | setup +29.6 ps at SS; hold +11.7 ps at SS, +12.5 ps at TT, +5.7 ps at FF, both modes | signoff-clean-2-slew |
-| Flat timing across the hierarchy | met at SS and FF in both modes | setup +8.6 ps at SS, hold +1.6 ps at FF | signoff-clean-2-slew |
+| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean-4, signoff-clean-2-slew |
+| Clock, top | 941 ps, hold at every corner | setup +30.1 ps at SS; hold +12.0 ps at SS, +12.3 ps at TT, +4.6 ps at FF, both modes | signoff-clean-4 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup +7.4 ps at SS, hold +2.9 ps at FF | signoff-clean-4 |
 | Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-2-slew |
 | Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-2-slew |
 | Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean-2-slew |
@@ -40,11 +38,11 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 | SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (847 of 69,496 cells) | signoff-clean-2-slew |
 | Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-2-slew |
 | Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-2-slew (`fdtd_top-check`) |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean-2-slew |
-| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean-2-slew |
-| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF; top 300.8 ps at SS (`_53832_/Y`) and 20.8 fF, after the slew stage; 337.4 ps on `_80031_/Y` before it (signoff-clean-2) | signoff-clean-2-slew |
-| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 34.2 ps at SS; each tile's registers spread over 38.2 ps; **the top's latest register 59.6 ps after its mean at SS** | signoff-clean-2-slew (flat check missed) |
-| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 39.9 ps | signoff-clean-2-slew |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.36% (signoff-clean-2-slew); top 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean-4 |
+| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean-4 |
+| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF (signoff-clean-2-slew); top 300.4 ps at SS (`_53832_/Y`) and 20.6 fF, after the slew stage's two LVT swaps; 333.3 ps on `_80031_/Y` before them | signoff-clean-4 |
+| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 35.0 ps at SS; each tile's registers spread over 38.2 ps; **the top's latest register 59.1 ps after its mean at SS, 59.9 ps at FF** | signoff-clean-4 (flat check missed) |
+| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps (signoff-clean-2-slew); top 41.2 ps | signoff-clean-4 |
 | Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,141 flops, each with its tile, shift on the final netlists | signoff-clean-2-slew |
 | Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-2-slew |
 
@@ -115,12 +113,12 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The flat check's window for the top's registers: the latest register is 50.0 ps after the mean at FF and 45.6 ps at SS against 47 ps on the clean run of `d02bed0` (record `signoff-clean-3`), and 59.6 ps at SS (60.4 at FF) on that of `0f83adf` (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
-* The flat hold margin at FF is 1.6 ps, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 5.7 ps.
+* The flat check's window for the top's registers: the latest register is 59.9 ps after the mean at FF and 59.1 ps at SS against 47 ps on the clean run of `9507b98` (record `signoff-clean-4`), 50.0 and 45.6 ps on that of `d02bed0` (record `signoff-clean-3`), and 59.6 ps at SS (60.4 at FF) on that of `0f83adf` (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
+* The flat hold margin at FF is 2.9 ps on the clean run of `9507b98` (record `signoff-clean-4`) and was 1.6 ps on that of `0f83adf`, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 4.6 ps on its own worst hold path.
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.0 rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`), with the same inputs as at `d02bed0`. The run of `d02bed0` from an empty folder (record `signoff-clean-3`) made a different top, which misses setup at SS by 1.5 ps behind `trc_ready`.
-* The port reference fix (routed stages read the parasitics before the constraints) changes the ECO, hold and slew stages and the global route's inputs. Only the slew stage has run with it (record `signoff-clean-3-slew-fix`). The ECO and hold stages with the new reading order have not run, nor has any stage after them from an empty folder.
+* Release 1.0 (`d02bed0`) rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`). The clean run of `9507b98` (record `signoff-clean-4`) signs off at both levels, but `signoff run --release` has not been run on its build, so no release names it yet.
+* The port reference fix (routed stages read the parasitics before the constraints) ran in full from an empty folder once (record `signoff-clean-4`): its ECO, hold and slew stages ran without error, and the flow's last setup and hold figures (+30.07 ps at SS, +4.64 ps at FF) equal sign-off's. The slew stage's setup swaps had nothing to do on that run (no endpoint under 10 ps); they have acted only on the hold database of run `signoff-clean-3` (record `signoff-clean-3-slew-fix`).
 * Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
