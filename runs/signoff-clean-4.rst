@@ -136,4 +136,11 @@ The top's layout, drawn by ``make pictures`` in the clone from its final databas
 
 .. image:: images/top-signoff-clean-4.png
 
-Not run on this build: ``signoff run --release`` on either level, and ``make handoff-check`` (the hand-off views themselves were built by ``make signoff``).
+After the run, ``make handoff-check`` in the clone (00:32 to 00:40 UTC) compares the top's hand-off Liberty with the routed database at SS and FF:
+
+.. code-block:: text
+
+   SS     stream outputs   clock_to_output out_data[119] rise    650.18    650.98   +0.80    683.53
+   PORT TIMING PASSED: 3220 arcs within 10.0 ps
+
+Not run on this build: ``signoff run --release`` on either level.
