@@ -93,7 +93,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | both levels rebuilt to GDS, then every check above (besides the drop estimate) and `signoff run --record` on the tile and the top, listing what failed at the end; it takes hours |
 | `make pictures` | the layout pictures in `doc/images/` |
 
-`.ci/run` installs what the checks use and calls `make ci`. A dry run of commit `8b5ce97` in a fresh clone with an empty HOME took 1,448 s beside the top's ECO stage on 12 threads; the earlier order, with the tests, checks and views one after another, took 2,330 s in the same conditions. A dry run of `d73d160` took 839 s beside a clean run's tile routing on 4 threads.
+`.ci/run` installs what the checks use and calls `make ci`. A dry run of commit `8b5ce97` in a fresh clone with an empty HOME took 1,448 s beside the top's ECO stage on 12 threads; the earlier order, with the tests, checks and views one after another, took 2,330 s in the same conditions. A dry run of `d73d160` took 839 s beside a clean run's tile routing on 4 threads, and one of `8063864` 808 s with nothing else running.
 
 ## Contents
 
