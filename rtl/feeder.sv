@@ -1,7 +1,8 @@
 // Line buffer and window builder of one tile.
 // Each incoming column pair reads the stored word of its column, and the word's four older rows of p with the pair as the newest row make the window for centre row r-2.
 // Pairs alternate between two banks, and each word goes back to its bank three cycles after its read, one row on.
-// A read waits for a free bank, its input pair and room in the window registers, so the read pipeline never stalls.
+// A read waits for its input pair and room in the window registers, and never comes exactly two cycles after the
+// read before it, which keeps every write-back off its bank's reads; so the read pipeline never stalls.
 module feeder
   import fdtd_pkg::*;
 (
@@ -40,8 +41,7 @@ module feeder
   logic [SIZE_BITS-1:0] row;
   logic generated;
   logic sends;
-  logic bank;
-  logic bank_free;
+  logic gap_two;
   logic [1:0] held;
   logic window_taken;
   logic has_room;
@@ -111,13 +111,17 @@ module feeder
   // A window read needs room for its window next to the window in flight and
   // those the registers hold, less the one the tile takes this cycle. A read of
   // rows 0 and 1 waits until every window has gone, so it overwrites none.
-  assign bank = column[0];
-  assign bank_free = ~read_bank_d3[bank];
+  // Reads alternate banks, and a bank's write-back comes three cycles after its
+  // read, so it would meet that bank's next read only if two reads in a row were
+  // one and two cycles apart, in either order. A read therefore comes one cycle
+  // after the previous read or three or more, never two: after a stall of any
+  // length the reads run at one a cycle again, and no cycle is lost at full rate.
+  assign gap_two = (|read_bank_d2) & ~(|read_bank_d1);
   assign window_taken = window_valid & window_ready;
   assign held = {1'b0, pending[0]} + {1'b0, pending[1]} + {1'b0, sends_d1};
   assign has_room = sends ? held < 2'd2 | (held == 2'd2 & window_taken) : held == 2'd0;
-  assign read = bank_free & (pair_valid | generated) & has_room;
-  assign read_bank = {read & bank, read & ~bank};
+  assign read = ~gap_two & (pair_valid | generated) & has_room;
+  assign read_bank = {read & column[0], read & ~column[0]};
   assign pair_taken = read & ~generated;
 
   // Read pipeline, write-back three cycles after the read

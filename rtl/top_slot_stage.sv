@@ -1,6 +1,8 @@
 // Per-slot register stage of the configuration bus and the frame-done pulse.
 // We map the bus into the tile's addresses as it enters the stage, and the one register feeds both the tile and the next slot.
 // Each stage adds one to a step write, so slot k holds step_base + k + 1, and a source write leaves as the tile's 0x23 only in its own slot, which the slots east of it then ignore.
+// The tiles are identical and reset their step to 0, so in the first cycle after a reset each stage writes its own tile's step, k + 1 for the step_base of 0 that a reset sets.
+// The bus is idle then, since the input port opens only after every slot has left reset.
 module top_slot_stage
   import fdtd_pkg::*;
 #(
@@ -27,6 +29,7 @@ module top_slot_stage
 
   localparam logic [CFG_ADDR_BITS-1:0] OWN_SOURCE = CFG_SOURCE_BASE + CFG_ADDR_BITS'(SLOT);
 
+  logic fresh;
   logic own_source;
   logic step_write;
   logic [STEP_BITS-1:0] step;
@@ -36,6 +39,11 @@ module top_slot_stage
   assign step_write = bus_addr == CFG_STEP;
   assign step = bus_data[STEP_BITS-1:0] + STEP_BITS'(1);
 
+  // High in the first cycle after a reset
+  always_ff @(posedge clk) begin
+    fresh <= ~rst_n;
+  end
+
   // Valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,15 +52,20 @@ module top_slot_stage
       done_out <= 1'b0;
     end else begin
       next_valid <= bus_valid;
-      tile_valid <= bus_valid & (bus_addr <= CFG_STEP | own_source);
+      tile_valid <= fresh | bus_valid & (bus_addr <= CFG_STEP | own_source);
       done_out <= done_in;
     end
   end
 
-  // Address and data
+  // Address and data, with the tile's own step write after a reset
   always_ff @(posedge clk) begin
-    next_addr <= own_source ? CFG_SOURCE : bus_addr;
-    next_data <= step_write ? {{(CFG_DATA_BITS - STEP_BITS){1'b0}}, step} : bus_data;
+    if (fresh) begin
+      next_addr <= CFG_STEP;
+      next_data <= CFG_DATA_BITS'(SLOT + 1);
+    end else begin
+      next_addr <= own_source ? CFG_SOURCE : bus_addr;
+      next_data <= step_write ? {{(CFG_DATA_BITS - STEP_BITS){1'b0}}, step} : bus_data;
+    end
   end
 
 endmodule
