@@ -3,8 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every flop shifts and every clock gate is open in shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free with the other inputs' budget, not held high by case analysis. Held at 1 it also
+# holds the test enable of every clock gate, and the timer then passes no rising edge through the gates,
+# which left every register behind a gate untimed in this mode.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

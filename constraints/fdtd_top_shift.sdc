@@ -3,8 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode is defined by the scan enable held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free with a port budget, not held high by case analysis. Held at 1 it also holds the
+# test enable of every clock gate, and the timer then passes no rising edge through the gates, which left
+# every register behind a gate untimed in this mode.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -23,7 +24,7 @@ set_load 4 [all_outputs]
 # Port budgets, half the shift period on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rst_n in_valid in_data[*] in_tag out_ready trc_ready scan_in[*]}]
+set inputs [get_ports {rst_n in_valid in_data[*] in_tag out_ready trc_ready scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]

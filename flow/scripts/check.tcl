@@ -34,7 +34,16 @@ if {[info exists ::env(SDC_PROBE)]} {
   read_libraries SS
   set warnings [read_sdc_strictly $::env(SDC_PROBE)]
   puts "probe warnings: [llength $warnings]"
-  exit [expr {[llength $warnings] > 0}]
+
+  # Unconstrained endpoints of the mode
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set log [string trim [utl::teeStringEnd]]
+  set endpoints [lsearch -all -inline -regexp [split $log \n] {^\s+\S}]
+  if {$log ne ""} {
+    puts "PROBE FAIL [lindex [split $log \n] 0] ([llength $endpoints] listed, first [string trim [lindex $endpoints 0]])"
+  }
+  exit [expr {[llength $warnings] > 0 || $log ne ""}]
 }
 
 read_db $::env(INPUT)
@@ -52,9 +61,13 @@ if {[llength $warnings]} {
 foreach sdc [env_or MODE_SDC_FILES {}] {
   set probe [list env INPUT=$::env(INPUT) SDC_PROBE=$sdc openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) [info script]]
   if {[catch {exec {*}$probe 2>@1} log]} {
-    fail "$sdc: [join [lsearch -all -inline [split $log \n] {*WARNING STA-*}] {; }]"
+    set problems [lsearch -all -inline -regexp [split $log \n] {WARNING STA-|^PROBE FAIL}]
+    if {![llength $problems]} {
+      set problems [lrange [split $log \n] end-2 end]
+    }
+    fail "$sdc: [join $problems {; }]"
   } else {
-    pass "$sdc read without warnings"
+    pass "$sdc read without warnings, every endpoint constrained"
   }
 }
 set_wire_estimates

@@ -44,7 +44,6 @@ def session(args, corner, mode):
                SDC=args.sdc.replace("MODE", mode) if args.sdc else f"{args.top}/fdtd_top_{mode}.sdc",
                TOP="fdtd_top",
                TILE_PATTERN="u_tile_*",
-               MODE=mode,
                RAM_CELLS=" ".join(args.ram_cells),
                OUT=str(out))
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(HERE / "flat_timing.tcl")]

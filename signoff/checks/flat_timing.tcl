@@ -41,13 +41,6 @@ foreach tile $tiles {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated register
-# untimed in shift mode. We free scan_en again, so shift mode times the shift and capture paths at its period,
-# and give scan_en the shift mode's port budget of half the period.
-if {$::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay [expr {0.5 * [get_property [get_clocks clk] period]}] -clock clk [get_ports scan_en]
-}
 puts "READ DONE [llength $tiles] tiles"
 
 # Slack
