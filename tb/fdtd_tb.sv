@@ -638,6 +638,19 @@ module fdtd_tb;
     finish_case();
   endtask
 
+  // Cases of a run, each from its own reset
+  typedef struct {
+    string name;
+    int repeats;
+    int traffic;
+  } planned_case_t;
+
+  planned_case_t plan [$];
+
+  task automatic add_case(input string name, input int repeats, input int traffic_kind);
+    plan.push_back('{name, repeats, traffic_kind});
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases_dir=%s", cases_dir));
@@ -648,29 +661,35 @@ module fdtd_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
+      "workload": add_case("workload", 0, 0);
+      "stalls": add_case("frames", 2, 1);
+      "frames": add_case("frames", 2, 0);
+      "widths": begin
+        add_case("minwidth", 1, 0);
+        add_case("maxwidth", 1, 0);
+      end
+      "edges": add_case("edges", 1, 0);
+      "dense": add_case("dense", 1, 2);
+      "reset_min": add_case("reset", 0, 0);
+      "reset_stall", "reset_mid": begin
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+
+    // Every case of the plan goes through this one call, because the simulator copies a task into each place that calls it.
+    foreach (plan[i]) begin
+      run_case(plan[i].name, plan[i].repeats, plan[i].traffic);
+    end
+
+    case (test_name)
       "workload": begin
-        run_case("workload", 0, 0);
         if (row_edge_early < 0 || row_edge_late < 0 || first_in_edge < 0 || first_out_edge < 0) begin
           fail("workload frame too small to measure its rows");
         end
         $display("FIGURE row_cycles %0d", row_edge_late - row_edge_early);
         $display("FIGURE fill_cycles %0d", first_out_edge - first_in_edge);
-      end
-      "stalls": begin
-        run_case("frames", 2, 1);
-      end
-      "frames": begin
-        run_case("frames", 2, 0);
-      end
-      "widths": begin
-        run_case("minwidth", 1, 0);
-        run_case("maxwidth", 1, 0);
-      end
-      "edges": begin
-        run_case("edges", 1, 0);
-      end
-      "dense": begin
-        run_case("dense", 1, 2);
       end
       "reset_stall": begin
         steady(100, 0, 0);
@@ -686,11 +705,9 @@ module fdtd_tb;
         reset_mid_traffic();
       end
       "reset_min": begin
-        run_case("reset", 0, 0);
         reset_cut_frame();
       end
       default: begin
-        fail($sformatf("unknown test '%s'", test_name));
       end
     endcase
 
