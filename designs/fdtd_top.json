@@ -61,7 +61,8 @@
       "+test=reset_stall",
       "+test=reset_mid +seed=3",
       "+test=reset_mid +seed=4",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=noconfig"
     ],
     "timescale": "1ns/1ps"
   },

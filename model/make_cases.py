@@ -14,6 +14,10 @@ ONE = 1 << 20
 P_MAX = (1 << 23) - 1
 P_MIN = -(1 << 23)
 
+# Each of the eight steps reads two rows each way
+REACH_ROWS = 2 * fm.TILES
+NOCONFIG_DATA_ROWS = 8
+
 
 # Configuration beats
 
@@ -240,6 +244,25 @@ def case_reset():
     return config_beats([size_beat(width, height, 64)]) + data_beats(p, p_old, model)
 
 
+def case_noconfig():
+    """The reset's 1,024 x 1,024 frame with no configuration beat, data in its first rows only."""
+    rng = random.Random(8)
+    width = height = fm.MAX_SIZE
+    p = np.zeros((height, width), dtype=np.int64)
+    p_old = np.zeros((height, width), dtype=np.int64)
+    model = np.zeros((height, width), dtype=np.int64)
+    rows = NOCONFIG_DATA_ROWS
+    p[:rows] = plane(width, rows, lambda x, y: rng.randint(-ONE, ONE))
+    p_old[:rows] = plane(width, rows, lambda x, y: rng.randint(-ONE, ONE))
+    c = plane(width, rows, lambda x, y: rng.randint(0, 491))
+
+    # Source flags show that every sample starts at zero
+    sources = flags(width, rows, [(17, 2), (600, 5)])
+    receivers = flags(width, rows, [(5, 0), (8, 3)])
+    model[:rows] = model_words(c, sources, receivers)
+    return data_beats(p, p_old, model)
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -250,6 +273,11 @@ CASES = {
     "reset": case_reset,
 }
 
+# One-frame cases kept only as far as their rows of data reach, with a tail file for every later beat
+TAIL_CASES = {
+    "noconfig": (case_noconfig, NOCONFIG_DATA_ROWS),
+}
+
 
 # Files
 
@@ -257,11 +285,23 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(out, name, beats):
+def write_case(out, name, beats, kept_in=None, kept_out=None):
     frames = fm.Block().run(beats)
     out_beats = [beat for frame in frames for beat in frame.out_beats]
     groups = [records for frame in frames for records in frame.records]
     records = [record for group in groups for record in group]
+
+    # A tail case keeps the first beats, and every later beat must equal the first one left out.
+    if kept_in is not None:
+        tail_in = beats[kept_in]
+        tail_out = out_beats[kept_out]
+        if any(beat != tail_in for beat in beats[kept_in:]):
+            raise ValueError(f"{name}: input beats after the first {kept_in} differ")
+        if any(beat != tail_out for beat in out_beats[kept_out:]):
+            raise ValueError(f"{name}: the model's output beats after the first {kept_out} differ")
+        write_lines(out / f"{name}.tail.hex", [f"{tail_in[0]:01x}{tail_in[1]:064x}", f"{tail_out:048x}"])
+        beats = beats[:kept_in]
+        out_beats = out_beats[:kept_out]
 
     write_lines(out / f"{name}.in.hex", [f"{tag:01x}{data:064x}" for tag, data in beats])
     write_lines(out / f"{name}.out.hex", [f"{beat:048x}" for beat in out_beats])
@@ -269,6 +309,12 @@ def write_case(out, name, beats):
     counts = [len(beats), len(out_beats), len(records), len(frames)]
     write_lines(out / f"{name}.len.hex", [f"{n:08x}" for n in counts + [len(g) for g in groups]])
     return frames, counts
+
+
+def report(name, frames, counts, start):
+    sizes = ", ".join(f"{f.config.width}x{f.config.height}" for f in frames)
+    print(f"{name:12s} frames {sizes:22s} in {counts[0]:5d} out {counts[1]:5d} "
+          f"records {counts[2]:5d}  {time.monotonic() - start:.2f} s")
 
 
 def main():
@@ -280,9 +326,14 @@ def main():
     for name, build in CASES.items():
         start = time.monotonic()
         frames, counts = write_case(args.out, name, build())
-        sizes = ", ".join(f"{f.config.width}x{f.config.height}" for f in frames)
-        print(f"{name:9s} frames {sizes:22s} in {counts[0]:5d} out {counts[1]:5d} "
-              f"records {counts[2]:5d}  {time.monotonic() - start:.2f} s")
+        report(name, frames, counts, start)
+
+    for name, (build, data_rows) in TAIL_CASES.items():
+        start = time.monotonic()
+        row_beats = fm.MAX_SIZE // fm.POINTS_PER_BEAT
+        frames, counts = write_case(args.out, name, build(), data_rows * row_beats,
+                                    (data_rows + REACH_ROWS) * row_beats)
+        report(name, frames, counts, start)
 
 
 if __name__ == "__main__":

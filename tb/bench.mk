@@ -17,7 +17,8 @@ BENCH_PLUSARGS := \
 	"+test=reset_stall" \
 	"+test=reset_mid +seed=3" \
 	"+test=reset_mid +seed=4" \
-	"+test=reset_min"
+	"+test=reset_min" \
+	"+test=noconfig"
 
 # Seeds of the random start, one full pass over the runs each
 BENCH_RANDOM_SEEDS := 1 2 3

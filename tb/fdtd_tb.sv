@@ -44,6 +44,12 @@ module fdtd_tb;
   logic [191:0] out_memory [MAX_BEATS];
   logic [63:0] trace_memory [MAX_RECORDS];
   logic [31:0] length_memory [4 + GROUPS];
+  logic [259:0] tail_memory [2];
+
+  // A case with a tail file goes on with its tail beats until its last frame is complete
+  logic has_tail = 1'b0;
+  int stored_in = 0;
+  int stored_out = 0;
 
   string cases_dir = "tests/cases";
   string case_name = "";
@@ -141,6 +147,25 @@ module fdtd_tb;
     endcase
   endfunction
 
+  function automatic logic [259:0] in_beat(input int i);
+    return i < stored_in ? in_memory[i] : tail_memory[0];
+  endfunction
+
+  function automatic logic [191:0] out_beat(input int i);
+    return i < stored_out ? out_memory[i] : tail_memory[1][191:0];
+  endfunction
+
+  function automatic logic tail_file(input string path);
+    int file;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return 1'b0;
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
   // Vector loading
   task automatic load_case(input string name);
     string base;
@@ -151,6 +176,7 @@ module fdtd_tb;
     int beats_in_frame;
     int frame_beats;
     int out_total;
+    int i;
 
     case_name = name;
     judging = 1'b1;
@@ -173,6 +199,15 @@ module fdtd_tb;
     $readmemh({base, ".out.hex"}, out_memory);
     if (trace_count > 0) begin
       $readmemh({base, ".trc.hex"}, trace_memory);
+    end
+    stored_in = in_count;
+    stored_out = out_count;
+    has_tail = tail_file({base, ".tail.hex"});
+    if (has_tail) begin
+      $readmemh({base, ".tail.hex"}, tail_memory);
+      if (tail_memory[0][259:256] != 4'h0) begin
+        fail($sformatf("vectors of %s: the tail beat is tagged", name));
+      end
     end
 
     // Record groups
@@ -213,17 +248,18 @@ module fdtd_tb;
     beats_in_frame = 0;
     frame_beats = 0;
     out_total = 0;
-    for (int i = 0; i < in_count; i++) begin
-      if (in_memory[i][259:257] != 3'b000) begin
-        fail($sformatf("vectors of %s: input line %0d has tag digit %h", name, i, in_memory[i][259:256]));
+    i = 0;
+    while (i < stored_in || (has_tail && beats_in_frame != 0)) begin
+      if (in_beat(i)[259:257] != 3'b000) begin
+        fail($sformatf("vectors of %s: input line %0d has tag digit %h", name, i, in_beat(i)[259:256]));
       end
-      if (in_memory[i][256]) begin
+      if (in_beat(i)[256]) begin
         if (beats_in_frame != 0) begin
           fail($sformatf("vectors of %s: configuration beat %0d inside a frame", name, i));
         end
-        if (in_memory[i][255:254] == 2'd0) begin
-          width = int'({in_memory[i][10:2], 2'b00});
-          height = int'(in_memory[i][26:16]);
+        if (in_beat(i)[255:254] == 2'd0) begin
+          width = int'({in_beat(i)[10:2], 2'b00});
+          height = int'(in_beat(i)[26:16]);
         end
       end else begin
         if (beats_in_frame == 0) begin
@@ -243,6 +279,14 @@ module fdtd_tb;
           beats_in_frame = 0;
         end
       end
+      i++;
+    end
+    in_count = i;
+    if (has_tail) begin
+      if (out_total < stored_out) begin
+        fail($sformatf("vectors of %s: %0d output beats stored for a stream of %0d", name, stored_out, out_total));
+      end
+      out_count = out_total;
     end
     if (frame != frame_count || beats_in_frame != 0 || out_total != out_count) begin
       fail($sformatf("vectors of %s: input stream makes %0d frames and %0d output beats, counts say %0d and %0d", name, frame, out_total, frame_count, out_count));
@@ -264,6 +308,9 @@ module fdtd_tb;
     row_edge_late = -1;
     budget_end = cycle + IDLE_LIMIT + 16 * (in_count + out_count + trace_count);
     $display("case %s: %0d frames, %0d input beats, %0d output beats, %0d records", name, frame_count, in_count, out_count, trace_count);
+    if (has_tail) begin
+      $display("vectors hold the first %0d input and %0d output beats, the rest repeat the tail beats", stored_in, stored_out);
+    end
   endtask
 
   // The last frame again with no configuration beat before it, which must give the same beats and records
@@ -297,6 +344,8 @@ module fdtd_tb;
     end
     in_count += beats;
     out_count += beats;
+    stored_in = in_count;
+    stored_out = out_count;
     frame_count++;
   endtask
 
@@ -304,7 +353,7 @@ module fdtd_tb;
   task automatic take_input();
     logic [259:0] beat;
 
-    beat = in_memory[in_index];
+    beat = in_beat(in_index);
     in_index++;
     in_taken = 1'b1;
     if (!rst_n) begin
@@ -332,15 +381,15 @@ module fdtd_tb;
       fail($sformatf("extra output beat %h after all %0d expected", out_data, out_count));
     end
     frame = frames_out_done;
-    if (out_data !== out_memory[out_seen]) begin
+    if (out_data !== out_beat(out_seen)) begin
       $display("output beat %0d (frame %0d) differs", out_seen, frame);
-      $display("expected %h", out_memory[out_seen]);
+      $display("expected %h", out_beat(out_seen));
       $display("seen     %h", out_data);
       for (int i = 0; i < 4; i++) begin
-        if (out_data[48 * i +: 48] !== out_memory[out_seen][48 * i +: 48]) begin
+        if (out_data[48 * i +: 48] !== out_beat(out_seen)[48 * i +: 48]) begin
           $display("point %0d: new p expected %h seen %h, replaced p expected %h seen %h", i,
-                   out_memory[out_seen][48 * i +: 24], out_data[48 * i +: 24],
-                   out_memory[out_seen][48 * i + 24 +: 24], out_data[48 * i + 24 +: 24]);
+                   out_beat(out_seen)[48 * i +: 24], out_data[48 * i +: 24],
+                   out_beat(out_seen)[48 * i + 24 +: 24], out_data[48 * i + 24 +: 24]);
         end
       end
       fail("output mismatch");
@@ -421,8 +470,8 @@ module fdtd_tb;
 
     if (!in_valid && feed && in_index < in_count && (offer_now || roll(in_percent))) begin
       in_valid = 1'b1;
-      in_tag = in_memory[in_index][256];
-      in_data = in_memory[in_index][255:0];
+      in_tag = in_beat(in_index)[256];
+      in_data = in_beat(in_index)[255:0];
       offer_now = 1'b0;
     end
     out_ready = roll(out_percent);
@@ -670,6 +719,10 @@ module fdtd_tb;
       end
       "edges": add_case("edges", 1, 0);
       "dense": add_case("dense", 1, 2);
+      "noconfig": begin
+        add_case("frames", 0, 0);
+        add_case("noconfig", 0, 0);
+      end
       "reset_min": add_case("reset", 0, 0);
       "reset_stall", "reset_mid": begin
       end
