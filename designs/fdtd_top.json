@@ -55,14 +55,14 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=frames",
-      "+test=widths",
-      "+test=edges",
+      "+test=sizes",
       "+test=dense",
       "+test=reset_stall",
       "+test=reset_mid +seed=3",
       "+test=reset_mid +seed=4",
       "+test=reset_min",
-      "+test=noconfig"
+      "+test=noconfig",
+      "+test=burst"
     ],
     "timescale": "1ns/1ps"
   },

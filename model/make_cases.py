@@ -263,6 +263,25 @@ def case_noconfig():
     return data_beats(p, p_old, model)
 
 
+def burst_case(seed, width, height, step_base, row, first, count):
+    """One frame after a kind-0 beat alone, with receivers at x = first to first + count - 1 of one row."""
+    rng = random.Random(seed)
+    p = plane(width, height, lambda x, y: rng.randint(-ONE, ONE))
+    p_old = plane(width, height, lambda x, y: rng.randint(-ONE, ONE))
+    c = plane(width, height, lambda x, y: rng.randint(0, 491))
+    receivers = flags(width, height, [(x, row) for x in range(first, first + count)])
+    model = model_words(c, np.zeros_like(c), receivers)
+    return config_beats([size_beat(width, height, step_base)]) + data_beats(p, p_old, model)
+
+
+def case_burst_narrow():
+    return burst_case(9, 16, 40, 300, 10, 4, 8)
+
+
+def case_burst_wide():
+    return burst_case(10, 1024, 36, 600, 20, 300, 8)
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -271,12 +290,17 @@ CASES = {
     "edges": case_edges,
     "dense": case_dense,
     "reset": case_reset,
+    "burst_narrow": case_burst_narrow,
+    "burst_wide": case_burst_wide,
 }
 
 # One-frame cases kept only as far as their rows of data reach, with a tail file for every later beat
 TAIL_CASES = {
     "noconfig": (case_noconfig, NOCONFIG_DATA_ROWS),
 }
+
+# Cases that the bench runs again with every receiver flag cleared
+PLAIN_TWINS = ("burst_narrow", "burst_wide")
 
 
 # Files
@@ -311,6 +335,19 @@ def write_case(out, name, beats, kept_in=None, kept_out=None):
     return frames, counts
 
 
+def without_receivers(beats):
+    flag = sum(1 << (64 * i + 63) for i in range(fm.POINTS_PER_BEAT))
+    return [(tag, data if tag else data & ~flag) for tag, data in beats]
+
+
+def check_plain_twin(name, beats):
+    """The bench expects the same output beats with the receiver flags cleared."""
+    with_flags = [frame.out_beats for frame in fm.Block().run(beats)]
+    plain = [frame.out_beats for frame in fm.Block().run(without_receivers(beats))]
+    if with_flags != plain:
+        raise ValueError(f"{name}: output beats change with the receiver flags")
+
+
 def report(name, frames, counts, start):
     sizes = ", ".join(f"{f.config.width}x{f.config.height}" for f in frames)
     print(f"{name:12s} frames {sizes:22s} in {counts[0]:5d} out {counts[1]:5d} "
@@ -325,7 +362,10 @@ def main():
 
     for name, build in CASES.items():
         start = time.monotonic()
-        frames, counts = write_case(args.out, name, build())
+        beats = build()
+        if name in PLAIN_TWINS:
+            check_plain_twin(name, beats)
+        frames, counts = write_case(args.out, name, beats)
         report(name, frames, counts, start)
 
     for name, (build, data_rows) in TAIL_CASES.items():

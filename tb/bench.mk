@@ -11,14 +11,14 @@ BENCH_PLUSARGS := \
 	"+test=stalls +seed=1" \
 	"+test=stalls +seed=2" \
 	"+test=frames" \
-	"+test=widths" \
-	"+test=edges" \
+	"+test=sizes" \
 	"+test=dense" \
 	"+test=reset_stall" \
 	"+test=reset_mid +seed=3" \
 	"+test=reset_mid +seed=4" \
 	"+test=reset_min" \
-	"+test=noconfig"
+	"+test=noconfig" \
+	"+test=burst"
 
 # Seeds of the random start, one full pass over the runs each
 BENCH_RANDOM_SEEDS := 1 2 3

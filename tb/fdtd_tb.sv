@@ -4,9 +4,10 @@ module fdtd_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_BEATS = 8192;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_FRAMES = 8;
+  localparam int MAX_ROWS = 1024;
   localparam int TILES = 8;
   localparam int GROUPS = MAX_FRAMES * TILES;
   localparam int RESET_CYCLES = 32;
@@ -48,6 +49,7 @@ module fdtd_tb;
 
   // A case with a tail file goes on with its tail beats until its last frame is complete
   logic has_tail = 1'b0;
+  logic strip_receivers = 1'b0;
   int stored_in = 0;
   int stored_out = 0;
 
@@ -80,6 +82,8 @@ module fdtd_tb;
   int frames_out_done = 0;
   int first_in_edge = -1;
   int first_out_edge = -1;
+  int last_out_edge = -1;
+  int row_start [MAX_ROWS];
   int row_edge_early = -1;
   int row_edge_late = -1;
   int total_beats = 0;
@@ -210,6 +214,21 @@ module fdtd_tb;
       end
     end
 
+    // The plain twin of a case has no receivers, and its output beats are the same.
+    if (strip_receivers) begin
+      for (int b = 0; b < in_count; b++) begin
+        if (!in_memory[b][256]) begin
+          for (int p = 0; p < 4; p++) begin
+            in_memory[b][64 * p + 63] = 1'b0;
+          end
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        length_memory[4 + g] = '0;
+      end
+      trace_count = 0;
+    end
+
     // Record groups
     start = 0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -304,9 +323,16 @@ module fdtd_tb;
     frames_out_done = 0;
     first_in_edge = -1;
     first_out_edge = -1;
+    last_out_edge = -1;
+    foreach (row_start[r]) begin
+      row_start[r] = -1;
+    end
     row_edge_early = -1;
     row_edge_late = -1;
     budget_end = cycle + IDLE_LIMIT + 16 * (in_count + out_count + trace_count);
+    if (strip_receivers) begin
+      name = {name, " without receivers"};
+    end
     $display("case %s: %0d frames, %0d input beats, %0d output beats, %0d records", name, frame_count, in_count, out_count, trace_count);
     if (has_tail) begin
       $display("vectors hold the first %0d input and %0d output beats, the rest repeat the tail beats", stored_in, stored_out);
@@ -398,8 +424,14 @@ module fdtd_tb;
       first_out_edge = cycle;
     end
 
-    // Late rows of the first frame
+    // Rows of the first frame
     row_beats = frame_width[0] / 4;
+    if (frame == 0 && out_seen % row_beats == 0) begin
+      row_start[out_seen / row_beats] = cycle;
+    end
+    if (out_seen == frame_out_last[0]) begin
+      last_out_edge = cycle;
+    end
     if (frame_height[0] >= 3) begin
       if (out_seen == (frame_height[0] - 3) * row_beats) begin
         row_edge_early = cycle;
@@ -692,12 +724,70 @@ module fdtd_tb;
     string name;
     int repeats;
     int traffic;
+    logic plain;
   } planned_case_t;
 
   planned_case_t plan [$];
 
-  task automatic add_case(input string name, input int repeats, input int traffic_kind);
-    plan.push_back('{name, repeats, traffic_kind});
+  task automatic add_case(input string name, input int repeats, input int traffic_kind, input logic plain = 1'b0);
+    plan.push_back('{name, repeats, traffic_kind, plain});
+  endtask
+
+  // Receiver bursts
+  localparam int BURST_TILE_LOSS = 4;
+
+  int burst_span = 0;
+  int burst_row = 0;
+  int burst_rows_cycles = 0;
+
+  // A frame's span runs from its first input beat to its last output beat.
+  task automatic judge_burst(input logic plain);
+    int width;
+    int height;
+    int last;
+    int allowed;
+
+    width = frame_width[0];
+    height = frame_height[0];
+    last = height - 1;
+    if (!plain) begin
+      if (group_end[TILES - 1] == group_start[TILES - 1]) begin
+        fail($sformatf("burst case %s has no records of tile %0d", case_name, TILES - 1));
+      end
+      burst_span = last_out_edge - first_in_edge;
+      burst_row = int'(trace_memory[group_end[TILES - 1] - 1][43:34]);
+      if (burst_row + 1 >= last) begin
+        fail($sformatf("burst case %s leaves no rows after its burst in row %0d", case_name, burst_row));
+      end
+      burst_rows_cycles = row_start[last] - row_start[burst_row + 1];
+      return;
+    end
+
+    // The frame without receivers runs at exactly W / 2 cycles a row
+    for (int r = 1; r < height; r++) begin
+      if (row_start[r] - row_start[r - 1] != width / 2) begin
+        fail($sformatf("%s without receivers: output row %0d left %0d cycles after row %0d, expected %0d",
+                       case_name, r, row_start[r] - row_start[r - 1], r - 1, width / 2));
+      end
+    end
+
+    // Eight records made in four cycles leave on a link of one record a cycle, so each tile may lose four cycles to its burst.
+    allowed = last_out_edge - first_in_edge + TILES * BURST_TILE_LOSS;
+    $display("%s: frame %0d cycles with the burst in row %0d, %0d without receivers, at most %0d allowed",
+             case_name, burst_span, burst_row, last_out_edge - first_in_edge, allowed);
+    if (burst_span > allowed) begin
+      fail($sformatf("%s: the burst costs the frame %0d cycles, more than %0d a tile", case_name,
+                     burst_span - (last_out_edge - first_in_edge), BURST_TILE_LOSS));
+    end
+
+    // From the row after the burst on, only tile 7 may still lose cycles to it.
+    allowed = (last - burst_row - 1) * width / 2 + BURST_TILE_LOSS;
+    $display("%s: output rows %0d to %0d take %0d cycles, at most %0d allowed", case_name, burst_row + 1, last,
+             burst_rows_cycles, allowed);
+    if (burst_rows_cycles > allowed) begin
+      fail($sformatf("%s: output rows %0d to %0d take %0d cycles, more than %0d at W / 2 = %0d a row plus %0d",
+                     case_name, burst_row + 1, last, burst_rows_cycles, allowed - BURST_TILE_LOSS, width / 2, BURST_TILE_LOSS));
+    end
   endtask
 
   initial begin
@@ -718,10 +808,21 @@ module fdtd_tb;
         add_case("maxwidth", 1, 0);
       end
       "edges": add_case("edges", 1, 0);
+      "sizes": begin
+        add_case("minwidth", 1, 0);
+        add_case("maxwidth", 1, 0);
+        add_case("edges", 1, 0);
+      end
       "dense": add_case("dense", 1, 2);
       "noconfig": begin
         add_case("frames", 0, 0);
         add_case("noconfig", 0, 0);
+      end
+      "burst": begin
+        add_case("burst_narrow", 0, 0);
+        add_case("burst_narrow", 0, 0, 1'b1);
+        add_case("burst_wide", 0, 0);
+        add_case("burst_wide", 0, 0, 1'b1);
       end
       "reset_min": add_case("reset", 0, 0);
       "reset_stall", "reset_mid": begin
@@ -733,8 +834,13 @@ module fdtd_tb;
 
     // Every case of the plan goes through this one call, because the simulator copies a task into each place that calls it.
     foreach (plan[i]) begin
+      strip_receivers = plan[i].plain;
       run_case(plan[i].name, plan[i].repeats, plan[i].traffic);
+      if (test_name == "burst") begin
+        judge_burst(plan[i].plain);
+      end
     end
+    strip_receivers = 1'b0;
 
     case (test_name)
       "workload": begin
