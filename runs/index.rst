@@ -317,3 +317,6 @@ Bench and sign-off runs:
    * - ``signoff-clean-4``
      - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, stopped once in the top's global route and resumed
      - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-3``, its views byte-identical; the top's tree stage differs from that run's (mirroring count 25,378); top SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold +4.6 ps at FF, port skew 35.0 ps, slew 300.4 ps, drop 1.25%/0.98%, 386.5 mW, routing, DRC and LVS clean; every project check passes but the flat check, which fails on the top's latest register alone (+59.1 ps at SS, +59.9 ps at FF against 47), flat setup +7.4 ps and hold +2.9 ps
+   * - ``bench-rates``
+     - ``make bench-rates``, runs of receivers and single stalls on frames 1,024 points wide
+     - runs of up to four receivers cost nothing, longer ones about two cycles a tile for every four receivers, and runs of eight or more at one receiver in sixteen cost the frame 7% to 29%. A stall of L cycles delays the frame by at most L cycles.

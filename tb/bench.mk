@@ -23,7 +23,7 @@ BENCH_PLUSARGS := \
 # Seeds of the random start, one full pass over the runs each
 BENCH_RANDOM_SEEDS := 1 2 3
 
-.PHONY: bench bench-reset ram-test
+.PHONY: bench bench-reset bench-rates ram-test
 
 $(BENCH_DIR)/fdtd_tb/Vfdtd_tb: $(BENCH_RTL) tb/fdtd_tb.sv tb/fdtd_ports.svh
 	@mkdir -p $(@D)
@@ -73,6 +73,10 @@ bench-reset: $(BENCH_DIR)/fdtd_tb_random/Vfdtd_tb
 	  done; \
 	done; \
 	exit $$failed
+
+# Cycles that receiver runs and stalls cost a frame, written to runs/bench-rates-receivers.csv and runs/bench-rates-stalls.csv
+bench-rates: $(BENCH_DIR)/fdtd_tb/Vfdtd_tb
+	$(PYTHON) tb/bench_rates.py --bench $< --work $(BENCH_DIR)/rates --jobs $(NUM_THREADS)
 
 ram-test: $(BENCH_DIR)/ram_wrapper_tb/Vram_wrapper_tb
 	$< | grep -v '^- ' | tee $(BENCH_DIR)/ram_wrapper_tb.log

@@ -100,6 +100,13 @@ module fdtd_tb;
   int traffic = 0;
   int stretch_left = 0;
 
+  // Stalls of the rates test
+  int pause_at = -1;
+  int pause_left = 0;
+  int drop_at = -1;
+  int drop_wait = 0;
+  int drop_left = 0;
+
   // Reset tracking
   logic previous_rst_n = 1'b1;
   int low_edge = -1;
@@ -120,6 +127,7 @@ module fdtd_tb;
   int frame_repeats = 0;
 
   string test_name = "";
+  string rates_case = "";
   int seed = 1;
 
   task automatic fail(input string message);
@@ -500,13 +508,22 @@ module fdtd_tb;
       stretch_left--;
     end
 
-    if (!in_valid && feed && in_index < in_count && (offer_now || roll(in_percent))) begin
+    // A pause holds back input beat pause_at, and a drop starts drop_wait cycles after output beat drop_at - 1 has left.
+    if (!in_valid && in_index == pause_at && pause_left > 0) begin
+      pause_left--;
+    end else if (!in_valid && feed && in_index < in_count && (offer_now || roll(in_percent))) begin
       in_valid = 1'b1;
       in_tag = in_beat(in_index)[256];
       in_data = in_beat(in_index)[255:0];
       offer_now = 1'b0;
     end
     out_ready = roll(out_percent);
+    if (out_seen == drop_at && drop_wait > 0) begin
+      drop_wait--;
+    end else if (out_seen == drop_at && drop_left > 0) begin
+      out_ready = 1'b0;
+      drop_left--;
+    end
     trc_ready = roll(trace_percent);
   endtask
 
@@ -825,6 +842,15 @@ module fdtd_tb;
         add_case("burst_wide", 0, 0, 1'b1);
       end
       "reset_min": add_case("reset", 0, 0);
+      "rates": begin
+        void'($value$plusargs("case=%s", rates_case));
+        void'($value$plusargs("pause_at=%d", pause_at));
+        void'($value$plusargs("pause_cycles=%d", pause_left));
+        void'($value$plusargs("drop_at=%d", drop_at));
+        void'($value$plusargs("drop_wait=%d", drop_wait));
+        void'($value$plusargs("drop_cycles=%d", drop_left));
+        add_case(rates_case, 0, 0, $test$plusargs("plain"));
+      end
       "reset_stall", "reset_mid": begin
       end
       default: begin
@@ -865,6 +891,12 @@ module fdtd_tb;
       end
       "reset_min": begin
         reset_cut_frame();
+      end
+      "rates": begin
+        $display("RATES span %0d", last_out_edge - first_in_edge);
+        for (int r = 0; r < frame_height[0]; r++) begin
+          $display("RATES row %0d %0d", r, row_start[r] - first_in_edge);
+        end
       end
       default: begin
       end
