@@ -76,8 +76,9 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, vector check, RAM wrapper test, four-state reset check, every bench run from three random starts, sign-off's lock, design, bench, coverage and mutant checks, both levels' flow through placement with the floorplan, constraint and supply check, the tile's views, and sign-off's early runs on both placed levels; the tests, the function checks and the flow run side by side in up to `CI_JOBS` (8) jobs |
-| `make bench` | the eleven runs of the top-level testbench under Verilator (`tb/runs.rst` lists them) |
+| `make bench` | the twelve runs of the top-level testbench under Verilator (`tb/runs.rst` lists them) |
 | `make bench-reset` | every bench run from random starts of every flop and memory, three seeds |
+| `make bench-rates` | what runs of receivers and single stalls cost a frame, written to `runs/bench-rates-receivers.csv` and `runs/bench-rates-stalls.csv` (record `bench-rates`) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
 | `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing, with the nets that it creates on placement estimates and buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run of `8b584cd`; runs `top-hold-round`, `top-hold-setup`, `top-hold-estimates`, `signoff-clean-2`); the slew stage after it gives each driver over its slew or load limit, or within 5% of it, at SS or FF the next faster flavour of its cell, with the same footprint and pins, so that no wire changes, and fails on any limit still broken or on negative setup or hold (added after `signoff-clean-2`) |
 | `make fdtd_tile-check`, `make fdtd_top-check` | the floorplan, constraint and supply checks on a placed level |
