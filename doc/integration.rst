@@ -51,15 +51,15 @@ The port registers lie within 34.2 ps of that mean at SS, 23.8 ps at TT and 23.3
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
 It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
-``in_ready`` falls at the second rising edge that samples ``rst_n`` low, so a beat taken at either of the first two edges is lost in the reset.
-After ``rst_n`` is first sampled high, ``in_ready`` stays low for 20 cycles and then rises; a beat offered earlier waits.
+``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third, so a beat taken at either of the first two edges is lost in the reset.
+It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, and a beat offered earlier waits for that edge.
 ``out_valid`` and ``trc_valid`` may show beats of an interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and the fabric discards that frame's output.
 
 Test
 ====
 
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
-Chain ``k`` runs from ``scan_in[k]`` through the top's flops of slot ``k`` (1,758 to 2,393) and then tile ``k``'s chain of 5,748 flops to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``, ``make scan-check-top``).
+Chain ``k`` runs from ``scan_in[k]`` through tile ``k``'s chain of 5,748 flops, then through the top's flops of slot ``k`` (1,758 to 2,393), to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``, ``make scan-check-top``).
 ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 4 and 5) delivers its input inverted.
 ``scan_en`` is also the test enable of every clock gate, and is held low in the ``func`` mode.
 
@@ -135,7 +135,8 @@ Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0`
 * The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
 * The slew stage gave two feeder cells, ``_80031_`` and ``_53834_``, their LVT flavour after routing, so the top's worst signal slew is 300.8 ps at SS against 320 ps (run ``signoff-clean-2-slew``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
-* A feeder turns a one-cycle bubble in the input stream into two, because its banks alternate read and write cycles (run ``bench-row-cycles``). The slice time is met without stalls; under back-pressure or a gapped input stream the block loses that much more throughput.
+* An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
+* Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers. Longer runs stall the tiles while their records drain, by up to ``n / 2`` cycles a tile for a single run of ``n`` (run ``bench-rates``), and the block plan, section Trace records, gives the cost of repeated runs.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
 * Five mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7 and 16, two resets with a record or a frame-done pulse in flight, whose runs show no change to anything that the interface specification defines, and 21, 101 and 105, which left every port unchanged over 44 runs.
 * The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

@@ -271,13 +271,13 @@ Where requests meet
    * - Case
      - Outcome at the ports
    * - configuration beat while a frame is in the chain
-     - ``in_ready`` is low for the beat until ``out_valid`` has carried the frame's last beat; the new values apply from the next frame, never to the one in flight
+     - ``in_ready`` is low for the beat until ``out_valid`` has carried the frame's last beat; the new values apply from the next frame, never to the one in flight. ``in_ready`` is high again at the rising edge 10 cycles after the one that carried the frame's last output beat, unless a configuration window or a reset keeps it low.
    * - first data beat after a configuration beat
      - held until the writes have reached every slot; the frame then uses every value written
    * - any beat after a configuration beat
      - ``in_ready`` is low at every rising edge after the one that took the configuration beat until it rises for the edge ``13 + n`` cycles later, where ``n`` is the beat's number of writes (3 for kind 0, 8 for kind 1 and 16 for kinds 2 and 3), unless a reset comes first
    * - next frame's first beat while a frame is in the chain
-     - held like a configuration beat
+     - held like a configuration beat. ``in_ready`` is high again at the rising edge 10 cycles after the one that carried the frame's last output beat, unless a configuration window or a reset keeps it low.
    * - ``out_ready`` and ``trc_ready`` both low
      - the chain stalls once its buffers fill, ``in_ready`` falls, and no beat or record is lost or reordered; either stream may be released first
    * - ``trc_ready`` low alone
@@ -289,4 +289,4 @@ Where requests meet
    * - reset in mid-traffic
      - see the reset timing in the block plan; the interrupted frame's output is incomplete and is discarded by the fabric
    * - a beat in the first cycle after reset ends
-     - not taken; ``in_ready`` rises 20 cycles after ``rst_n`` is first sampled high and the beat is then taken
+     - not taken. ``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third. It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, and the beat is taken at that edge.

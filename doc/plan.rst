@@ -218,13 +218,14 @@ Pairs alternate between two banks: pair ``j`` lives in bank ``j mod 2`` at addre
 
 When pair ``j`` of row ``r`` arrives, the feeder reads the word, sends the tile the window column pair for centre row ``y = r - 2`` (rows ``r-4`` to ``r`` of ``p``, and ``p_old`` and the model of row ``r-2``), and writes the word back shifted by one row, with row ``r`` in the newest place.
 
-Each bank alternates read and write cycles.
-A read at cycle ``t`` is written back at ``t + 3``, and a bank takes a read only in a cycle with no write-back on it.
-Without stalls, even pairs are read in even cycles and written in odd ones, and the odd bank the other way round.
-``W / 2`` is even, so the phase carries over from one row to the next, and rows follow each other with no turnover cycle.
+A read at cycle ``t`` is written back at ``t + 3``, and a bank must never take a read in a cycle with a write-back on it.
+Consecutive reads alternate banks, so a read would meet its bank's write-back only if it followed the read before it by one cycle and that one the read before by two, or the other way round.
+The feeder therefore issues a read either in the cycle after the previous read or at least three cycles after it, never two.
+At full rate every read follows the previous one by a cycle, so even pairs are read in even cycles and written in odd ones, and the odd bank the other way round.
+A stall of ``L`` cycles delays the next read by ``L`` cycles, or by two when ``L`` is one, and the reads after it again come one a cycle.
+``W / 2`` is even, so the banks alternate across a row's end as well, and rows follow each other with no turnover cycle.
 The same word is read again ``W / 2`` pairs later, which must come after its write-back, so ``W / 2 >= 4`` and ``W >= 8``.
 
-Reads and write-backs follow these rules under stalls too.
 The macro's read data is registered in the cycle after every read, and a write-back is never held back.
 A stall only delays the next read, and the feeder issues a read only when the tile's input buffer and the feeder's own output buffer can take the pair that it makes.
 
@@ -347,13 +348,19 @@ A point whose receiver flag is set leaves one record at every step, with the til
      - new pressure
 
 The step of tile ``k`` is ``step_base + k + 1``, modulo ``2^20``, where ``step_base`` is the step of the input plane ``p``.
+Any ``step_base`` is accepted.
+Records carry no frame number, so where two frames whose records are in flight together share steps, their records can be equal.
 A tile writes both records of a pair with two receivers into its trace buffer in the same cycle, even column first.
 Records leave each tile in raster order (``y``, then ``x``).
 Slot ``k``'s merge passes the record link from slot ``k - 1`` and its own tile's records, taking turns when both wait, so the order between tiles is not fixed.
 The link ends in the 64-record queue east of slot 7, which drives the trace stream.
 
 The link takes one record a cycle for the whole chain.
-The eight tiles together leave ``16 * rho`` records a cycle at a receiver density of ``rho`` records a point, so the throughput holds while at most one point in sixteen is a receiver, with local bursts absorbed by the buffers and the queue.
+The eight tiles together leave ``16 * rho`` records a cycle at a receiver density of ``rho`` records a point, so the link is fully loaded at one receiver in sixteen points.
+Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers.
+A longer run stalls each tile while its records drain.
+In run ``bench-rates`` a single run of ``n`` receivers cost each tile at most ``n / 2`` cycles (4 for a pair-aligned group of eight, 16 for a run of 32).
+Runs repeated at one point in sixteen cost each tile 1.2 cycles a run for groups of eight every 128 points, 3.0 for groups of 16 every 256 and 17.1 for groups of 32 every 512, since one run's records may still hold the link when the next run comes.
 Denser receivers, such as a whole row, stall the chain through the stall enables and lose no record.
 
 Flow control
@@ -433,7 +440,8 @@ Eight steps on a 1,024 by 1,024 slice take about ``1,040 * 512 + 150 = 532,630``
 The top's workload run measures ``row_cycles`` (steady cycles per output row) and ``fill_cycles`` (first input beat to first output beat), and the goal is ``1024 * row_cycles + fill_cycles <= 535,000``.
 
 The input stream needs one beat every two cycles, and the output stream sends one beat every two cycles.
-Each stream is sized for four points a beat, so it has twice the bandwidth needed and can catch up after a stall.
+Each stream is sized for four points a beat, twice the bandwidth needed.
+An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
 
 Reset
 =====
@@ -457,9 +465,9 @@ The minimum reset is 32 cycles: ``rst_n`` must be low at 32 consecutive rising e
 That covers the 18 stages to the east end plus the eleven gated lane stages and the feeder's three, each clocked at least once while its reset is active.
 A reset ends every frame and configuration in flight and restores the reset values of the configuration.
 
-``in_ready`` is low from the second rising edge that samples ``rst_n`` low.
+``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third.
 A beat transferred at either of the first two edges is accepted and then lost in the reset.
-After ``rst_n`` is first sampled high, ``in_ready`` stays low for 20 cycles, until the east end has left reset, and then rises.
+It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, once the east end has left reset.
 ``out_valid`` and ``trc_valid`` may still show beats of the interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and never after that until new input has passed the chain.
 
 Clock and test
@@ -497,6 +505,8 @@ Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with ``scan_e
 Flops become scan flops after synthesis.
 Each tile has one chain on its ``scan_in`` and ``scan_out`` ports, and the top joins its own flops and the tiles' chains into eight chains, one for each slot.
 In ``shift`` mode the clock runs at 100 MHz (10 ns) with ``scan_en`` high.
+In the RTL, ``scan_en`` high only forces the clock gates open.
+The functional state and the RTL's assertions do not hold until a reset of at least 32 cycles follows.
 
 In ``func`` mode ``scan_en`` is held low, so ``scan_in`` reaches only scan inputs that the flops do not select, and ``scan_out`` shows only the ends of the chains.
 The constraints therefore give the scan ports ten cycles in ``func``, and their real budgets in ``shift``.
