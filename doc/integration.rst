@@ -138,5 +138,5 @@ Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0`
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
 * Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers. Longer runs stall the tiles while their records drain, by up to ``n / 2`` cycles a tile for a single run of ``n`` (run ``bench-rates``), and the block plan, section Trace records, gives the cost of repeated runs.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
-* Five mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7 and 16, two resets with a record or a frame-done pulse in flight, whose runs show no change to anything that the interface specification defines, and 21, 101 and 105, which left every port unchanged over 44 runs.
+* Four mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7, a reset with a record in flight, whose runs show no change to anything that the interface specification defines, and 21, 102 and 106, which left every port unchanged over 44 runs.
 * The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

@@ -120,7 +120,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
 * Release 1.0 (`d02bed0`) rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`). The clean run of `9507b98` (record `signoff-clean-4`) signs off at both levels, but `signoff run --release` has not been run on its build, so no release names it yet.
 * The port reference fix (routed stages read the parasitics before the constraints) ran in full from an empty folder once (record `signoff-clean-4`): its ECO, hold and slew stages ran without error, and the flow's last setup and hold figures (+30.07 ps at SS, +4.64 ps at FF) equal sign-off's. The slew stage's setup swaps had nothing to do on that run (no endpoint under 10 ps); they have acted only on the hold database of run `signoff-clean-3` (record `signoff-clean-3-slew-fix`).
-* Five mutants survive, above both bars (27 of 30 and 18 of 20 caught): 7 and 16 (resets with work in flight) change nothing that the specification defines (`runs/mutants-first.rst`), and 21, 101 and 105 left every port unchanged in 44 runs (`runs/mutants-survivors.rst`).
+* Four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
 * The hold stage's register isolation (`flow/scripts/clock_eco.tcl`) walks the clock nets in the same six-line loop as the tree stage's leaf split (`flow/scripts/top/clock_trunk.tcl`); sharing it would change the tree stage's inputs and so every later stage of the top.
@@ -133,4 +133,4 @@ Every miss stands in `signoff/pending` with its figure and cause.
 The RTL is frozen at commit `f0ba163` (the shared frame counter), after the tile's last change (each lane's own copy of `d`, `d8e929d`) that the tile's sign-off report called for.
 Later RTL changes need a reason from a report, a review or a failing test.
 The scan order at the top was fixed in the flow, with each tile heading its chain as the RTL connects it. After the freeze, the gate-level runs (sign-off's gatesim, every run stopped at 1 ns) called for one change: the tile's trace-buffer assertions and the feeder's assertion wait for a first reset, by a flag inside their `ifndef SYNTHESIS` block (`60294b4`). Yosys defines `SYNTHESIS`, and both levels' synthesized netlists are byte-identical with the frozen ones.
-No RTL has changed since.
+Two faults then called for RTL changes in the top (`cbe441e`), each with a bench run that fails on the RTL before it: every slot writes its own tile's step in the first cycle after a reset, so a frame sent without configuration carries steps 1 to 8 (run `noconfig`), and a feeder never issues a read exactly two cycles after its previous read, so it returns to one pair a cycle after any stall (run `burst`). The tile's RTL is unchanged.
