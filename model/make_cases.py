@@ -294,7 +294,8 @@ CASES = {
     "burst_wide": case_burst_wide,
 }
 
-# One-frame cases kept only as far as their rows of data reach, with a tail file for every later beat
+# One-frame cases kept only as far as their rows of data reach. The bench sends the tail beat after the stored
+# input and cuts the frame with a reset once the stored output beats and every record are checked.
 TAIL_CASES = {
     "noconfig": (case_noconfig, NOCONFIG_DATA_ROWS),
 }
@@ -315,15 +316,15 @@ def write_case(out, name, beats, kept_in=None, kept_out=None):
     groups = [records for frame in frames for records in frame.records]
     records = [record for group in groups for record in group]
 
-    # A tail case keeps the first beats, and every later beat must equal the first one left out.
+    # A tail case keeps the first beats. Every later input beat must equal the tail beat, and every later
+    # output beat must be zero, which shows that the data reaches no output beat beyond the stored ones.
     if kept_in is not None:
         tail_in = beats[kept_in]
-        tail_out = out_beats[kept_out]
         if any(beat != tail_in for beat in beats[kept_in:]):
             raise ValueError(f"{name}: input beats after the first {kept_in} differ")
-        if any(beat != tail_out for beat in out_beats[kept_out:]):
-            raise ValueError(f"{name}: the model's output beats after the first {kept_out} differ")
-        write_lines(out / f"{name}.tail.hex", [f"{tail_in[0]:01x}{tail_in[1]:064x}", f"{tail_out:048x}"])
+        if any(beat != 0 for beat in out_beats[kept_out:]):
+            raise ValueError(f"{name}: the model's output beats after the first {kept_out} are not all zero")
+        write_lines(out / f"{name}.tail.hex", [f"{tail_in[0]:01x}{tail_in[1]:064x}"])
         beats = beats[:kept_in]
         out_beats = out_beats[:kept_out]
 

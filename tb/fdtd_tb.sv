@@ -45,13 +45,13 @@ module fdtd_tb;
   logic [191:0] out_memory [MAX_BEATS];
   logic [63:0] trace_memory [MAX_RECORDS];
   logic [31:0] length_memory [4 + GROUPS];
-  logic [259:0] tail_memory [2];
+  logic [259:0] tail_memory [1];
 
-  // A case with a tail file goes on with its tail beats until its last frame is complete
-  logic has_tail = 1'b0;
+  // A case with a tail file sends its tail beat after the stored input beats, and the bench cuts its frame with a
+  // reset once the stored output beats and every record are checked.
+  logic cut_case = 1'b0;
   logic strip_receivers = 1'b0;
   int stored_in = 0;
-  int stored_out = 0;
 
   string cases_dir = "tests/cases";
   string case_name = "";
@@ -163,10 +163,6 @@ module fdtd_tb;
     return i < stored_in ? in_memory[i] : tail_memory[0];
   endfunction
 
-  function automatic logic [191:0] out_beat(input int i);
-    return i < stored_out ? out_memory[i] : tail_memory[1][191:0];
-  endfunction
-
   function automatic logic tail_file(input string path);
     int file;
 
@@ -213,9 +209,8 @@ module fdtd_tb;
       $readmemh({base, ".trc.hex"}, trace_memory);
     end
     stored_in = in_count;
-    stored_out = out_count;
-    has_tail = tail_file({base, ".tail.hex"});
-    if (has_tail) begin
+    cut_case = tail_file({base, ".tail.hex"});
+    if (cut_case) begin
       $readmemh({base, ".tail.hex"}, tail_memory);
       if (tail_memory[0][259:256] != 4'h0) begin
         fail($sformatf("vectors of %s: the tail beat is tagged", name));
@@ -276,7 +271,7 @@ module fdtd_tb;
     frame_beats = 0;
     out_total = 0;
     i = 0;
-    while (i < stored_in || (has_tail && beats_in_frame != 0)) begin
+    while (i < stored_in || (cut_case && beats_in_frame != 0)) begin
       if (in_beat(i)[259:257] != 3'b000) begin
         fail($sformatf("vectors of %s: input line %0d has tag digit %h", name, i, in_beat(i)[259:256]));
       end
@@ -309,13 +304,10 @@ module fdtd_tb;
       i++;
     end
     in_count = i;
-    if (has_tail) begin
-      if (out_total < stored_out) begin
-        fail($sformatf("vectors of %s: %0d output beats stored for a stream of %0d", name, stored_out, out_total));
-      end
-      out_count = out_total;
+    if (cut_case && out_total < out_count) begin
+      fail($sformatf("vectors of %s: %0d output beats stored for a stream of %0d", name, out_count, out_total));
     end
-    if (frame != frame_count || beats_in_frame != 0 || out_total != out_count) begin
+    if (frame != frame_count || beats_in_frame != 0 || (!cut_case && out_total != out_count)) begin
       fail($sformatf("vectors of %s: input stream makes %0d frames and %0d output beats, counts say %0d and %0d", name, frame, out_total, frame_count, out_count));
     end
 
@@ -337,13 +329,14 @@ module fdtd_tb;
     end
     row_edge_early = -1;
     row_edge_late = -1;
-    budget_end = cycle + IDLE_LIMIT + 16 * (in_count + out_count + trace_count);
+    budget_end = cycle + IDLE_LIMIT + 16 * ((cut_case ? stored_in : in_count) + out_count + trace_count);
     if (strip_receivers) begin
       name = {name, " without receivers"};
     end
     $display("case %s: %0d frames, %0d input beats, %0d output beats, %0d records", name, frame_count, in_count, out_count, trace_count);
-    if (has_tail) begin
-      $display("vectors hold the first %0d input and %0d output beats, the rest repeat the tail beats", stored_in, stored_out);
+    if (cut_case) begin
+      $display("vectors hold the first %0d input beats, then the tail beat, and the first %0d output beats, after which the frame is cut",
+               stored_in, out_count);
     end
   endtask
 
@@ -379,7 +372,6 @@ module fdtd_tb;
     in_count += beats;
     out_count += beats;
     stored_in = in_count;
-    stored_out = out_count;
     frame_count++;
   endtask
 
@@ -415,15 +407,15 @@ module fdtd_tb;
       fail($sformatf("extra output beat %h after all %0d expected", out_data, out_count));
     end
     frame = frames_out_done;
-    if (out_data !== out_beat(out_seen)) begin
+    if (out_data !== out_memory[out_seen]) begin
       $display("output beat %0d (frame %0d) differs", out_seen, frame);
-      $display("expected %h", out_beat(out_seen));
+      $display("expected %h", out_memory[out_seen]);
       $display("seen     %h", out_data);
       for (int i = 0; i < 4; i++) begin
-        if (out_data[48 * i +: 48] !== out_beat(out_seen)[48 * i +: 48]) begin
+        if (out_data[48 * i +: 48] !== out_memory[out_seen][48 * i +: 48]) begin
           $display("point %0d: new p expected %h seen %h, replaced p expected %h seen %h", i,
-                   out_beat(out_seen)[48 * i +: 24], out_data[48 * i +: 24],
-                   out_beat(out_seen)[48 * i + 24 +: 24], out_data[48 * i + 24 +: 24]);
+                   out_memory[out_seen][48 * i +: 24], out_data[48 * i +: 24],
+                   out_memory[out_seen][48 * i + 24 +: 24], out_data[48 * i + 24 +: 24]);
         end
       end
       fail("output mismatch");
@@ -642,7 +634,7 @@ module fdtd_tb;
       end
 
       // Switch vectors only once the outputs must be quiet.
-      if (i == 20) begin
+      if (i == 20 && next_case != "") begin
         load_case(next_case);
       end
       tick();
@@ -653,8 +645,16 @@ module fdtd_tb;
   endtask
 
   function automatic logic case_done();
-    return in_index == in_count && out_seen == out_count && trace_seen == trace_count;
+    return (cut_case || in_index == in_count) && out_seen == out_count && trace_seen == trace_count;
   endfunction
+
+  // The interface specification has the fabric discard the output of a frame that a reset interrupts, so we stop
+  // judging beats and records at the cut. The reset checks go on.
+  task automatic cut_frame();
+    $display("frame cut after %0d input beats, %0d output beats and %0d records checked", in_index, out_seen, trace_seen);
+    judging = 1'b0;
+    reset_block("");
+  endtask
 
   task automatic finish_case();
     while (!case_done()) begin
@@ -664,6 +664,10 @@ module fdtd_tb;
       if (group_next[g] != group_end[g]) begin
         fail($sformatf("frame %0d tile %0d left %0d records unseen", g / TILES, g % TILES, group_end[g] - group_next[g]));
       end
+    end
+    if (cut_case) begin
+      cut_frame();
+      return;
     end
 
     // Nothing extra
