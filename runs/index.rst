@@ -320,3 +320,6 @@ Bench and sign-off runs:
    * - ``bench-rates``
      - ``make bench-rates``, runs of receivers and single stalls on frames 1,024 points wide
      - runs of up to four receivers cost nothing, longer ones about two cycles a tile for every four receivers, and runs of eight or more at one receiver in sixteen cost the frame 7% to 29%. A stall of L cycles delays the frame by at most L cycles.
+   * - ``repair-step-feeder-shift``
+     - bench runs ``noconfig`` and ``burst`` on the RTL before and after ``cbe441e``, and the constraint check on both placed levels with the shift SDCs before and after ``8efed7a``
+     - each test fails before its mend and passes after it: step 0 in every tile's records against steps 1 to 8; the 16 by 40 burst frame 949 cycles against 626 (594 without receivers); 6,594 and 14,464 unconstrained endpoints in shift at the tile and the top against none
