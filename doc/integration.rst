@@ -59,8 +59,39 @@ Test
 ====
 
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
-Chain ``k`` runs from ``scan_in[k]`` through tile ``k``'s chain of 5,748 flops, then through the top's flops of slot ``k`` (1,758 to 2,393), to ``scan_out[k]``; the eight chains are 7,506 to 8,141 flops long (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``, ``make scan-check-top``).
-ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 4 and 5) delivers its input inverted.
+Chain ``k`` runs from ``scan_in[k]`` through tile ``k``'s chain of 5,748 flops, then through the top's flops of slot ``k`` (1,800 to 2,351), to ``scan_out[k]``; the eight chains are 7,548 to 8,099 flops long (run ``signoff-clean-5``, the top's stitch stage).
+ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 3, 5, 6 and 7) delivers its input inverted.
+
+.. list-table:: Chain lengths (run ``signoff-clean-5``)
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Top's flops of the slot
+     - 2,351
+     - 2,155
+     - 1,810
+     - 1,801
+     - 1,800
+     - 1,837
+     - 1,953
+     - 2,155
+   * - Whole chain
+     - 8,099
+     - 7,903
+     - 7,558
+     - 7,549
+     - 7,548
+     - 7,585
+     - 7,701
+     - 7,903
 ``scan_en`` is also the test enable of every clock gate, and is held low in the ``func`` mode.
 
 Power
