@@ -323,3 +323,6 @@ Bench and sign-off runs:
    * - ``repair-step-feeder-shift``
      - bench runs ``noconfig`` and ``burst`` on the RTL before and after ``cbe441e``, and the constraint check on both placed levels with the shift SDCs before and after ``8efed7a``
      - each test fails before its mend and passes after it: step 0 in every tile's records against steps 1 to 8; the 16 by 40 burst frame 949 cycles against 626 (594 without receivers); 6,594 and 14,464 unconstrained endpoints in shift at the tile and the top against none
+   * - ``signoff-clean-5``
+     - ``make signoff`` in a fresh clone of ``2c4d77e`` (the repaired RTL and shift SDCs) with an empty ``build/``, in progress
+     - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top through detailed route (0 violations), global route at setup +14.6 ps and hold -16.2 ps before the hold stage
