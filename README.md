@@ -6,13 +6,19 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-**Both levels give SIGNOFF PASS from one clean `make signoff`; the project's flat check misses on one figure.**
-`make signoff` in a fresh clone of commit `9507b98` with an empty build folder, stopped once in the top's global route and resumed with the same command (run `signoff-clean-4`, record `runs/signoff-clean-4.rst`; the later commits change records and documents only):
+**The repaired design is not yet signed off at the top: its clean run has signed off the tile and reached the top's ECO stage.**
+Commits `cbe441e` and `8efed7a` mend three faults of the laid-out design (record `runs/repair-step-feeder-shift.rst`): the tiles' steps after a reset, a feeder's rate after a stall, and the shift constraints, which left every register behind a clock gate untimed.
+`make signoff` of commit `2c4d77e` from an empty build folder (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`) gives SIGNOFF PASS on the tile (27 checks, setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed), and its top has passed detailed route with no violation; the run goes on from the top's ECO stage.
+The top's figures below are still those of the design before the repairs.
+
+Before the repairs, both levels gave SIGNOFF PASS from one clean `make signoff` and the project's flat check missed on one figure.
+`make signoff` in a fresh clone of commit `9507b98` with an empty build folder, stopped once in the top's global route and resumed with the same command (run `signoff-clean-4`, record `runs/signoff-clean-4.rst`), gave:
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
 * `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold at every corner (+4.6 ps at FF), signal slew 300.4 ps at SS against 320, clock slew, port skew (35.0 ps against 47.05), drop, cell count, outline, routing, DRC and LVS.
 * `make flat-checks` passes setup (+7.4 ps at SS) and hold (+2.9 ps at FF) in both modes and fails on the top's latest register, 59.1 ps after the mean at SS and 59.9 ps at FF against 47 ps, after three attempts; it stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
+* Its shift mode held `scan_en` at 1 by case analysis, which left every register behind a clock gate without a check in that mode.
 
 The run of `d02bed0` from an empty folder (record `signoff-clean-3`) had missed setup at the top by 1.5 ps behind `trc_ready`, since the flow's routed stages read the constraints before the parasitics and so chose the ports' reference register on cell delays alone. The flow from commit `9baa48a` on reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps at SS; on run `signoff-clean-4` the flow's last setup and hold figures equal sign-off's.
 Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest. The release bars have not been run on the build of `signoff-clean-4`.
@@ -25,7 +31,7 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF | signoff-clean-4, signoff-clean-2-slew |
+| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF, with every gated register timed in shift | signoff-clean-5 |
 | Clock, top | 941 ps, hold at every corner | setup +30.1 ps at SS; hold +12.0 ps at SS, +12.3 ps at TT, +4.6 ps at FF, both modes | signoff-clean-4 |
 | Flat timing across the hierarchy | met at SS and FF in both modes | setup +7.4 ps at SS, hold +2.9 ps at FF | signoff-clean-4 |
 | Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-2-slew |
