@@ -159,7 +159,7 @@ Known limits
 
 Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0``, on the clean build of ``0f83adf``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
 Those runs precede the repairs of the tiles' steps after a reset, the feeders' read rule and the shift constraints, whose shift mode held ``scan_en`` at 1 and so left every register behind a clock gate untimed.
-The repaired design's clean run (``signoff-clean-5``) gives SIGNOFF PASS on the tile, and its top is not yet signed off.
+The repaired design's clean run (``signoff-clean-5``) gives SIGNOFF PASS on the tile, and its top's flow stopped on a hold miss at FF (-5.78 ps), so the top is not yet signed off.
 
 
 * In the flat check, the top's latest register arrives 59.6 ps after the top's mean at SS (60.4 ps at FF), against the block plan's 47 ps. The port registers lie within 34.2 ps of the mean, which is what the bridge's budgets rest on.

@@ -325,4 +325,4 @@ Bench and sign-off runs:
      - each test fails before its mend and passes after it: step 0 in every tile's records against steps 1 to 8; the 16 by 40 burst frame 949 cycles against 626 (594 without receivers); 6,594 and 14,464 unconstrained endpoints in shift at the tile and the top against none
    * - ``signoff-clean-5``
      - ``make signoff`` in a fresh clone of ``2c4d77e`` (the repaired RTL and shift SDCs) with an empty ``build/``, in progress
-     - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top through detailed route (0 violations), global route at setup +14.6 ps and hold -16.2 ps before the hold stage
+     - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top through the slew stage, which failed on hold at FF (-5.78 ps after the hold stage; setup +14.97 ps at SS after the slew stage's swaps), so the top has no final database and no sign-off

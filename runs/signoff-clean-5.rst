@@ -4,7 +4,7 @@ Fifth clean sign-off run, commit 2c4d77e
 ``make signoff`` in a fresh clone of commit ``2c4d77e`` with an empty ``build/`` (a link to an empty folder under ``/var/cache``), started on 2026-12-28 at 19:16 UTC on this machine (15 cores, 47 GB), beside one CI dry run.
 It is the first layout of the repaired design: each slot writes its tile's step after a reset and a feeder never reads two cycles after its previous read (``cbe441e``), and the shift SDCs leave ``scan_en`` free (``8efed7a``), as record ``repair-step-feeder-shift`` gives.
 The tile's RTL and flow are those of run ``signoff-clean-4``; the top's RTL has one more flop a slot and a new read rule in each feeder.
-The run is not finished; the session's stop ends it in the top's ECO or hold stage, and it is resumed with the same command in the same clone.
+The run ended at 00:06 UTC with ``MAKE_RC=2``: the top's slew stage failed on hold at FF, so the top has no final database and none of its checks or its sign-off ran.
 
 Progress
 --------
@@ -42,7 +42,27 @@ Progress
      - 0 violations after the fifth iteration (15,873, 1,226, 438, 3, 0)
    * - top
      - ECO stage
-     - from 22:06 UTC
-     - running at the stop
+     - 3,545 s
+     - 935 new or resized cells, 75,898 nets routed again; after it setup -3.20 ps at SS, hold -8.38 ps at SS and -26.82 ps at FF
+   * - top
+     - hold stage
+     - 3,081 s
+     - 114 hold buffers; hold +11.39 ps at SS and -5.78 ps at FF, setup -3.32 ps at SS
+   * - top
+     - slew stage
+     - to 00:06 UTC
+     - one LVT swap for slew (``_50059_``, 308.2 ps) and six setup swaps, setup +14.97 ps at SS; fails on hold at FF, still -5.78 ps (first failing path from ``g_slot[1].u_feeder.incoming[47]``)
 
 The figures at the clock tree and global route are the flow's own, on placement and global-route estimates.
+
+The slew stage's summary:
+
+.. code-block:: text
+
+   before: setup at SS -3.32 ps, hold at FF -5.78 ps, hold at SS 11.39 ps
+   after: setup at SS 14.97 ps, hold at FF -5.78 ps, hold at SS 11.39 ps
+   7 cells swapped
+   FAILED: hold at FF -5.78 ps
+
+The hold stage left a miss at FF that no earlier clean run had (+4.6 ps in run ``signoff-clean-4``), and its paths have not been read yet.
+Not run: the top's fill and final stages, its project checks, the hand-off views, the flat check and ``signoff run signoff/fdtd_top.toml --record``.

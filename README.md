@@ -6,9 +6,9 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-**The repaired design is not yet signed off at the top: its clean run has signed off the tile and reached the top's ECO stage.**
+**The repaired design is not yet signed off at the top: its clean run has signed off the tile, and the top's flow stopped in its slew stage on a hold miss at FF.**
 Commits `cbe441e` and `8efed7a` mend three faults of the laid-out design (record `runs/repair-step-feeder-shift.rst`): the tiles' steps after a reset, a feeder's rate after a stall, and the shift constraints, which left every register behind a clock gate untimed.
-`make signoff` of commit `2c4d77e` from an empty build folder (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`) gives SIGNOFF PASS on the tile (27 checks, setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed), and its top has passed detailed route with no violation; the run goes on from the top's ECO stage.
+`make signoff` of commit `2c4d77e` from an empty build folder (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`) gives SIGNOFF PASS on the tile (27 checks, setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed), and its top passed detailed route with no violation, but its hold stage left hold at FF at -5.78 ps, which the slew stage then failed on, so the top has no final database and no sign-off yet.
 The top's figures below are still those of the design before the repairs.
 
 Before the repairs, both levels gave SIGNOFF PASS from one clean `make signoff` and the project's flat check missed on one figure.
