@@ -169,6 +169,9 @@ fdtd_top.slew.MAX_LISTED_PINS := 200
 # Setup margin at SS for the same swaps: sign-off read the trc_ready path of the clean run of d02bed0 2.6 ps
 # worse than OpenRCX with the same reference rule (record signoff-clean-3)
 fdtd_top.slew.SETUP_MARGIN_PS := 10
+# Hold margin at FF for the slower swaps: on the clean runs of 9507b98 this stage's hold at FF equalled
+# sign-off's (record signoff-clean-4)
+fdtd_top.slew.HOLD_MARGIN_PS := 2
 
 # Fill, with plain filler cells only, since decaps added after routing can break spacing to the wires
 fdtd_top.fill.FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -11,6 +11,13 @@
 # sign-off refers them. On the clean run of d02bed0, sign-off's own extraction and its choice of that
 # register at SS alone read trc_ready into u_trace_queue.count[3] at -1.5 ps, where this stage's OpenRCX
 # parasitics read +1.05 ps; the margin covers that difference.
+# Hold at FF gets the opposite swaps: the cells of each endpoint's worst path whose slack at FF is under
+# its margin, the launching register included, take their next slower flavour (SL to L, L to R), and a
+# swap that leaves setup at SS through the cell under the setup margin, or a slew or load under its margin,
+# is taken back. The hold stage repairs on placement estimates for every net that it changes, and on the
+# clean run of 2c4d77e its clock edit gave u_reset_pipe.stage[20] a buffer whose routed clock net came out
+# later than estimated, so its scan input read -5.78 ps at FF behind two wire buffers and a register that
+# all had over 360 ps of setup slack; their RVT twins left +3.38 ps (run signoff-clean-5).
 # The stage fails when a limit is still broken after the swaps, which a driver with no faster flavour
 # leaves, or when setup at SS or hold at FF is negative after them, and it lists every swap.
 # The database passes through unchanged when nothing is within the margins.
@@ -87,6 +94,44 @@ proc faster_master {name} {
   return $stem$next
 }
 
+# The next slower flavour of a standard cell master, or "" when it has none
+proc slower_master {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $vt]
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"} {
+    return ""
+  }
+  return $stem$next
+}
+
+# The instances of a path's data part with their masters, from the endpoint back to the launching
+# register or input port. A path's pins go on through the clock tree ahead of the launching register's
+# clock pin, and no clock buffer is swapped here.
+proc data_path_cells {path} {
+  set cells {}
+  set first 1
+  foreach pin [$path pins] {
+    if {[$pin is_top_level_port]} {
+      # An output port ends the path, an input port starts it
+      if {$first} {
+        set first 0
+        continue
+      }
+      break
+    }
+    set first 0
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    lappend cells [get_full_name $inst] $master
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $master] && [string match */CLK [get_full_name $pin]]} {
+      break
+    }
+  }
+  return $cells
+}
+
 # The driver instance of the net on a pin, in the database
 proc driver_inst {pin_name} {
   set pin [get_pins $pin_name]
@@ -116,16 +161,43 @@ proc setup_cells {margin_ps max_count} {
     -slack_max $margin_ps]
   set cells [dict create]
   foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      set master [get_property $inst ref_name]
+    foreach {name master} [data_path_cells [$end path]] {
       if {[string match hold* $name] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} continue
       dict set cells $name $master
     }
   }
   return [list [llength $ends] $cells]
+}
+
+# The endpoints at FF whose hold slack is under the margin, and the cells of their worst paths that a swap
+# may slow down: the launching register and the data cells, but not the capturing register, whose hold
+# time the swap would change, and no clock gate or latch
+proc hold_cells {margin_ps max_count} {
+  set ends [find_timing_paths -path_delay min -scenes FF -group_path_count $max_count -endpoint_path_count 1 \
+    -slack_max $margin_ps]
+  set cells [dict create]
+  foreach end $ends {
+    set capture [get_full_name [[$end pin] instance]]
+    foreach {name master} [data_path_cells [$end path]] {
+      if {$name eq $capture || [regexp {^(ICG|DLL|DHL)} $master]} continue
+      dict set cells $name $master
+    }
+  }
+  return [list [llength $ends] $cells]
+}
+
+# The least setup slack at SS, in ps, of the paths through an instance's output pins
+proc instance_setup_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach end [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1] {
+      set slack [expr {1e12 * [$end slack]}]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 proc timing_line {label} {
@@ -187,6 +259,55 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend lines "setup round $round: $name $master -> $new"
   }
   if {$swaps == $swapped} break
+}
+
+# Hold at FF under its margin: the cells of each such endpoint's worst path take their next slower flavour,
+# and each swap that costs setup at SS its margin, or brings a slew or load under its margin, is taken back
+set hold_margin $::env(HOLD_MARGIN_PS)
+set kept {}
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [hold_cells $hold_margin $max_count] ends cells
+  if {!$ends} break
+  if {$ends >= $max_count} {
+    error "hold at FF: all $ends listed endpoints are under the margin; raise the count"
+  }
+  lappend lines [format "hold round %d: %d endpoints under %.1f ps at FF, worst %.2f ps" $round $ends \
+    $hold_margin [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]]
+  set swapped $swaps
+  dict for {name master} $cells {
+    set new [slower_master $master]
+    if {$new eq ""} continue
+    replace_cell $name $new
+    set slack [instance_setup_slack $name]
+    if {$slack < $setup_margin} {
+      replace_cell $name $master
+      lappend lines [format "hold round %d: %s %s kept, since %s leaves setup at SS %.2f ps" $round $name \
+        $master $new $slack]
+      continue
+    }
+    incr swaps
+    lappend kept $name $master
+    lappend lines [format "hold round %d: %s %s -> %s, setup at SS through it %.2f ps" $round $name $master \
+      $new $slack]
+  }
+  if {$swaps == $swapped} break
+}
+if {[llength $kept]} {
+  set slowed [dict create {*}$kept]
+  foreach corner {SS FF} {
+    foreach entry [electrical_pins $corner $slew_margin $cap_margin $max_count] {
+      lassign $entry check pin limit value slack
+      set inst [driver_inst $pin]
+      set name [$inst getName]
+      if {[dict exists $slowed $name]} {
+        replace_cell $name [dict get $slowed $name]
+        dict unset slowed $name
+        incr swaps -1
+        lappend lines [format "hold: %s back to %s, since %s at %s read %.2f against %.2f" $name \
+          [dict get $kept $name] $check $corner $value $limit]
+      }
+    }
+  }
 }
 
 # The limits themselves, with no margin, after the swaps
