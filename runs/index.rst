@@ -323,6 +323,9 @@ Bench and sign-off runs:
    * - ``repair-step-feeder-shift``
      - bench runs ``noconfig`` and ``burst`` on the RTL before and after ``cbe441e``, and the constraint check on both placed levels with the shift SDCs before and after ``8efed7a``
      - each test fails before its mend and passes after it: step 0 in every tile's records against steps 1 to 8; the 16 by 40 burst frame 949 cycles against 626 (594 without receivers); 6,594 and 14,464 unconstrained endpoints in shift at the tile and the top against none
+   * - ``top-slew-hold-swaps``
+     - the slew stage with hold swaps (``d3a79b2``), by hand on the hold database of run ``signoff-clean-5``, output in a scratch folder
+     - the miss at FF (-5.78 ps) came from the hold stage's clock edit, priced on estimates; four swaps to RVT (two wire buffers and two launching registers, each with over 330 ps of setup at SS) left hold +3.38 ps at FF and setup +14.97 ps at SS
    * - ``signoff-clean-5``
-     - ``make signoff`` in a fresh clone of ``2c4d77e`` (the repaired RTL and shift SDCs) with an empty ``build/``, in progress
-     - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top through the slew stage, which failed on hold at FF (-5.78 ps after the hold stage; setup +14.97 ps at SS after the slew stage's swaps), so the top has no final database and no sign-off
+     - ``make signoff`` in a fresh clone of ``2c4d77e`` (the repaired RTL and shift SDCs) with an empty ``build/``; its top's slew stage failed on hold at FF, and the clone was then brought to ``d3a79b2`` and ``make signoff`` run again, which made the top from its slew stage on, every earlier stage's hash unchanged
+     - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top SIGNOFF PASS (29 checks): setup +14.4 ps at SS, hold +3.4 ps at FF, port skew 22.9 ps, slew 284.0 ps, drop 1.24%/0.99%, 386.4 mW, routing, DRC and LVS clean; every project check passes but the flat check, which fails on the memories' lead alone (earliest memory clock pin 5.8 ps before its bound at SS), with the top's registers within the window, flat setup +14.7 ps and hold +2.3 ps
