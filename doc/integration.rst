@@ -46,8 +46,8 @@ Clock and reset
 
 ``clk`` is the only clock.
 Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 558.9 ps at SS, 422.2 ps at TT and 344.5 ps at FF (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
-The port registers lie within 34.2 ps of that mean at SS, 23.8 ps at TT and 23.3 ps at FF.
+On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 539.7 ps at SS, 408.2 ps at TT and 333.6 ps at FF (run ``signoff-clean-5``).
+The port registers lie within 22.9 ps of that mean at SS, 18.6 ps at TT and 15.6 ps at FF.
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
 It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
@@ -101,9 +101,9 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
 The chip feeds them at bump sites over the straps.
 The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
 
-Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.5 mW, about 550 mA on each rail at 0.7 V (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
+Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.4 mW, about 550 mA on each rail at 0.7 V (run ``signoff-clean-5``).
 It counts each tile from the tile's own sign-off run (20.08 mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
-Sign-off's static drop, with one source at each bump site below, is 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (runs ``signoff-clean-2`` and ``signoff-clean-2-slew``).
+Sign-off's static drop, with one source at each bump site below, is 1.24% on VDD (8.71 mV at the trace queue's memory) and 0.99% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (run ``signoff-clean-5``).
 ``make fdtd_top-drop`` draws the map of the top's drop from the same bump points; the final top's map is in ``runs/images/``.
 
 The top's drop is checked with the bump sites below, measured from the lower left corner of the die.
@@ -157,17 +157,14 @@ The flat check across both levels is the one that counts for the paths across th
 Known limits
 ============
 
-Both levels give SIGNOFF PASS in run ``signoff-clean-2-slew`` (commit ``d02bed0``, on the clean build of ``0f83adf``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
-Those runs precede the repairs of the tiles' steps after a reset, the feeders' read rule and the shift constraints, whose shift mode held ``scan_en`` at 1 and so left every register behind a clock gate untimed.
-The repaired design's clean run (``signoff-clean-5``) gives SIGNOFF PASS on the tile, and its top's flow stopped on a hold miss at FF (-5.78 ps), so the top is not yet signed off.
+Both levels of the repaired design give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
+Release 1.0 (``d02bed0``) precedes the repairs of the tiles' steps after a reset, the feeders' read rule and the shift constraints; no release names the repaired design yet.
 
-
-* In the flat check, the top's latest register arrives 59.6 ps after the top's mean at SS (60.4 ps at FF), against the block plan's 47 ps. The port registers lie within 34.2 ps of the mean, which is what the bridge's budgets rest on.
-* Flat hold across the tile's edge has 1.6 ps of margin at FF, on a path from tile 6's trace buffer into slot 6's merge buffer; the top's own sign-off, which reads the tile by its Liberty, gives 5.7 ps there.
-* The clean run of commit ``9507b98`` from an empty folder (run ``signoff-clean-4``), whose flow is the release's with the port reference fix, also gives SIGNOFF PASS at both levels, with the same miss: the top's latest register 59.1 ps after the mean at SS and 59.9 ps at FF; there flat hold has 2.9 ps at FF on the same path, the top's sign-off 4.6 ps, and the port registers lie within 35.0 ps of the mean. No release names that build yet.
+* In the flat check, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
+* Flat hold across the tile's edge has 2.3 ps of margin at FF, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off reads 3.4 ps at FF on its worst hold path, inside slot 0's feeder.
 
 * The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
-* The slew stage gave two feeder cells, ``_80031_`` and ``_53834_``, their LVT flavour after routing, so the top's worst signal slew is 300.8 ps at SS against 320 ps (run ``signoff-clean-2-slew``).
+* After routing, the slew stage gave one cell near its slew limit (``_50059_``) and six cells on setup paths a faster flavour, and two wire buffers and two registers a slower one for hold at FF, so the top's worst signal slew is 284.0 ps at SS against 320 ps (run ``signoff-clean-5``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
 * Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers. Longer runs stall the tiles while their records drain, by up to ``n / 2`` cycles a tile for a single run of ``n`` (run ``bench-rates``), and the block plan, section Trace records, gives the cost of repeated runs.

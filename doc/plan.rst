@@ -646,7 +646,7 @@ The grids below were compared with it on the same clock-tree database (run ``top
      - 8.8 mV (1.26%)
      - 7.5 mV (1.08%)
 
-On the routed top of the clean sign-off run, with that last grid, sign-off's drop check gives 8.7 mV (1.25%) on VDD at the trace queue's memory and 6.9 mV (0.98%) on VSS at a leaf clock buffer of slot 0's band, at 386.5 mW, and passes (run ``signoff-clean``).
+On the routed top of the repaired design's clean sign-off run, with that last grid, sign-off's drop check gives 8.71 mV (1.24%) on VDD at the trace queue's memory and 6.91 mV (0.99%) on VSS at a buffer of the top's logic, at 386.4 mW, and passes (run ``signoff-clean-5``).
 
 Timing budgets
 ==============

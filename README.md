@@ -6,51 +6,45 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-**The repaired design is not yet signed off at the top: its clean run has signed off the tile, and the top's flow stopped in its slew stage on a hold miss at FF.**
 Commits `cbe441e` and `8efed7a` mend three faults of the laid-out design (record `runs/repair-step-feeder-shift.rst`): the tiles' steps after a reset, a feeder's rate after a stall, and the shift constraints, which left every register behind a clock gate untimed.
-`make signoff` of commit `2c4d77e` from an empty build folder (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`) gives SIGNOFF PASS on the tile (27 checks, setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed), and its top passed detailed route with no violation, but its hold stage left hold at FF at -5.78 ps, which the slew stage then failed on, so the top has no final database and no sign-off yet.
-The top's figures below are still those of the design before the repairs.
+The repaired design gives SIGNOFF PASS at both levels, and the project's flat check misses on one figure.
+`make signoff` in a fresh clone of commit `2c4d77e` with an empty build folder stopped in the top's slew stage on a hold miss at FF; the clone was brought to commit `d3a79b2`, whose slew stage also slows the cells of paths short of hold (record `runs/top-slew-hold-swaps.rst`), and `make signoff` run again there made the top from its slew stage on, since no earlier stage's inputs had changed (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`). It gave:
 
-Before the repairs, both levels gave SIGNOFF PASS from one clean `make signoff` and the project's flat check missed on one figure.
-`make signoff` in a fresh clone of commit `9507b98` with an empty build folder, stopped once in the top's global route and resumed with the same command (run `signoff-clean-4`, record `runs/signoff-clean-4.rst`), gave:
+* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps in both modes; every project check of the tile passes.
+* `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +14.4 ps at SS, hold at every corner (+3.4 ps at FF) in both modes, with every gated register timed in shift, signal slew 284.0 ps at SS against 320, clock slew, port skew (22.9 ps against 47.05), drop, cell count, outline, routing, DRC and LVS.
+* `make flat-checks` passes setup (+14.7 ps at SS) and hold (+2.3 ps at FF) in both modes, and the top's registers lie within 47 ps of their mean; it fails on the memories' lead: the earliest memory clock pin is 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps. It stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
+* Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
-* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps; every project check of the tile passes.
-* `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold at every corner (+4.6 ps at FF), signal slew 300.4 ps at SS against 320, clock slew, port skew (35.0 ps against 47.05), drop, cell count, outline, routing, DRC and LVS.
-* `make flat-checks` passes setup (+7.4 ps at SS) and hold (+2.9 ps at FF) in both modes and fails on the top's latest register, 59.1 ps after the mean at SS and 59.9 ps at FF against 47 ps, after three attempts; it stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
-* Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views.
-* Its shift mode held `scan_en` at 1 by case analysis, which left every register behind a clock gate without a check in that mode.
-
-The run of `d02bed0` from an empty folder (record `signoff-clean-3`) had missed setup at the top by 1.5 ps behind `trc_ready`, since the flow's routed stages read the constraints before the parasitics and so chose the ports' reference register on cell delays alone. The flow from commit `9baa48a` on reads the parasitics first, and its slew stage swaps cells on setup paths under 10 ps at SS; on run `signoff-clean-4` the flow's last setup and hold figures equal sign-off's.
-Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `runs/release-1.0.rst`), and `make handoff` there builds the 18 views of its manifest. The release bars have not been run on the build of `signoff-clean-4`.
-A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-4`: the tile 47 minutes, the top's flow about 4.4 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 72 minutes).
+Release 1.0 is commit `d02bed0` (tag `release-1.0`), which precedes the three repairs: `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `runs/release-1.0.rst`). The release bars have not been run on the repaired design.
+A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-5`: the tile 54 minutes, the top's flow about 3.8 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 69 minutes).
 
 ## Targets and results
 
-Figures are from `make signoff` at commit `d02bed0` on the clean build of `0f83adf` (run `signoff-clean-2-slew`, record `runs/signoff-clean-2-slew.rst`), whose figures equal those of the clean run `signoff-clean-2` but for the top's signal slew, unless the last column names another run.
+Figures are from run `signoff-clean-5` (record `runs/signoff-clean-5.rst`): `make signoff` at commit `d3a79b2` on the clean build of `2c4d77e`, unless the last column names another run.
 Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan flops and clock gates, on layouts extracted by sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF, with every gated register timed in shift | signoff-clean-5 |
-| Clock, top | 941 ps, hold at every corner | setup +30.1 ps at SS; hold +12.0 ps at SS, +12.3 ps at TT, +4.6 ps at FF, both modes | signoff-clean-4 |
-| Flat timing across the hierarchy | met at SS and FF in both modes | setup +7.4 ps at SS, hold +2.9 ps at FF | signoff-clean-4 |
-| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-2-slew |
-| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-2-slew |
-| Top's own cells | 55,000 planned, 110,000 locked | 51,668 without buffers and ties | signoff-clean-2-slew |
-| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean-2-slew |
-| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean-2-slew |
+| Clock, top | 941 ps, hold at every corner | setup +14.4 ps at SS; hold +18.7 ps at SS, +13.4 ps at TT, +3.4 ps at FF, both modes, with every gated register timed in shift | signoff-clean-5 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup +14.7 ps at SS, hold +2.3 ps at FF | signoff-clean-5 |
+| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-5 |
+| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-5 |
+| Top's own cells | 55,000 planned, 110,000 locked | 52,137 without buffers and ties | signoff-clean-5 |
+| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean-5 |
+| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean-5 |
 | Tile utilization | 54% | 54.0% of synthesized cells with scan flops (tile-signoff-booth, the same netlist); 60.9% placed with the tree and repair buffers | tile-signoff-booth, signoff-clean |
-| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in `fdtd_top-check` | top-signoff-first, signoff-clean-2-slew |
-| SLVT share at each level | at most 32% | tile 17.9%, top 1.2% (847 of 69,496 cells) | signoff-clean-2-slew |
-| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-2-slew |
-| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-2-slew (`fdtd_top-check`) |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.36% (signoff-clean-2-slew); top 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.98% on VSS, at 119 bumps and 386.5 mW | signoff-clean-4 |
-| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean-4 |
-| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF (signoff-clean-2-slew); top 300.4 ps at SS (`_53832_/Y`) and 20.6 fF, after the slew stage's two LVT swaps; 333.3 ps on `_80031_/Y` before them | signoff-clean-4 |
-| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 35.0 ps at SS; each tile's registers spread over 38.2 ps; **the top's latest register 59.1 ps after its mean at SS, 59.9 ps at FF** | signoff-clean-4 (flat check missed) |
-| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps (signoff-clean-2-slew); top 41.2 ps | signoff-clean-4 |
-| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,506 to 8,141 flops, each with its tile, shift on the final netlists | signoff-clean-2-slew |
-| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-2-slew |
+| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in `fdtd_top-check` | top-signoff-first, signoff-clean-5 |
+| SLVT share at each level | at most 32% | tile 17.9%, top 1.1% (765 of 69,981 cells) | signoff-clean-5 |
+| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-5 |
+| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-5 (`fdtd_top-check`) |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.24% on VDD (8.71 mV at the trace queue's memory) and 0.99% on VSS, at 119 bumps and 386.4 mW | signoff-clean-5 |
+| DRC, LVS, routing | no error | both levels: no routing or DRC marker (top: 468 of 2,336 windows), no short or open, no shape missing from the GDS | signoff-clean-5 |
+| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF; top 284.0 ps at SS (`_79591_/B`) and 18.8 fF, after the slew stage's swaps (one LVT swap for slew, `_50059_` at 308.2 ps before it) | signoff-clean-5 |
+| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 22.9 ps at SS; each tile's registers spread over 38.2 ps; the top's registers within 47 ps of their mean (latest +40.4 ps at SS, +43.0 ps at FF); **the earliest memory clock pin 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps** | signoff-clean-5 (flat check missed) |
+| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 35 ps | signoff-clean-5 |
+| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,548 to 8,099 flops, each with its tile, shift on the final netlists | signoff-clean-5 |
+| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-5 |
 
 ## Layout
 
@@ -86,7 +80,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make bench-reset` | every bench run from random starts of every flop and memory, three seeds |
 | `make bench-rates` | what runs of receivers and single stalls cost a frame, written to `runs/bench-rates-receivers.csv` and `runs/bench-rates-stalls.csv` (record `bench-rates`) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
-| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing, with the nets that it creates on placement estimates and buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run of `8b584cd`; runs `top-hold-round`, `top-hold-setup`, `top-hold-estimates`, `signoff-clean-2`); the slew stage after it gives each driver over its slew or load limit, or within 5% of it, at SS or FF the next faster flavour of its cell, with the same footprint and pins, so that no wire changes, and fails on any limit still broken or on negative setup or hold (added after `signoff-clean-2`) |
+| `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing, with the nets that it creates on placement estimates and buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run of `8b584cd`; runs `top-hold-round`, `top-hold-setup`, `top-hold-estimates`, `signoff-clean-2`); the slew stage after it gives each driver over its slew or load limit, or within 5% of it, at SS or FF the next faster flavour of its cell, with the same footprint and pins, so that no wire changes, gives the cells of each path under 10 ps of setup at SS the same swap, and those of each path under 2 ps of hold at FF, its launching register included, the next slower flavour where setup keeps 10 ps, and fails on any limit still broken or on negative setup or hold (added after `signoff-clean-2`; hold swaps from `d3a79b2`, record `top-slew-hold-swaps`) |
 | `make fdtd_tile-check`, `make fdtd_top-check` | the floorplan, constraint and supply checks on a placed level |
 | `make fdtd_tile-views` | the tile's abstract LEF and its SS, TT and FF timing models, each written in a session of its own |
 | `make fdtd_tile-handoff`, `make fdtd_top-handoff` | one level's hand-off views |
@@ -120,12 +114,12 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The flat check's window for the top's registers: the latest register is 59.9 ps after the mean at FF and 59.1 ps at SS against 47 ps on the clean run of `9507b98` (record `signoff-clean-4`), 50.0 and 45.6 ps on that of `d02bed0` (record `signoff-clean-3`), and 59.6 ps at SS (60.4 at FF) on that of `0f83adf` (run `signoff-clean-2`), in the tail of slot 3's bank-0 capture group. The tree builder hangs far leaf buffers of each bank-0 gate on a branch up to 129 um away while a sibling branch stands within 61 um. Three attempts have missed it: the tap ladder at the tree stage, the ECO's trim by group mean, and moving those leaves in the hold round, which met the window on the routed layout (+40.0 ps) but broke setup and hold (run `top-clock-reparent`). The same edit at the tree stage was judged at global route only (run `top-cts-reparent`, not merged).
-* The flat hold margin at FF is 2.9 ps on the clean run of `9507b98` (record `signoff-clean-4`) and was 1.6 ps on that of `0f83adf`, on a path from tile 6's trace buffer into slot 6's merge buffer; the top, which reads the tile through its Liberty, sees 4.6 ps on its own worst hold path.
+* The flat check's memory lead: on the repaired design's clean run (record `signoff-clean-5`) the earliest of the 34 memory clock pins is 127.8 ps ahead of the top's register mean at SS, 5.8 ps beyond the block plan's bound of the 75 ps lead plus the 47 ps window; at FF they lie within it. No attempt has been made on it yet. The top's registers now lie within the window (latest +40.4 ps at SS, +43.0 ps at FF), where the runs before the repairs missed it on the top's latest register, in the tail of slot 3's bank-0 capture group (+59.1 and +59.9 ps on the clean run of `9507b98`, record `signoff-clean-4`; three attempts, runs `top-clock-reparent` and `top-cts-reparent`).
+* The flat hold margin at FF is 2.3 ps on the repaired design's clean run (record `signoff-clean-5`), on a path from tile 1's trace buffer into slot 1's merge buffer, and the top's own sign-off reads 3.4 ps at FF (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.0 (`d02bed0`) rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`). The clean run of `9507b98` (record `signoff-clean-4`) signs off at both levels, but `signoff run --release` has not been run on its build, so no release names it yet.
-* The port reference fix (routed stages read the parasitics before the constraints) ran in full from an empty folder once (record `signoff-clean-4`): its ECO, hold and slew stages ran without error, and the flow's last setup and hold figures (+30.07 ps at SS, +4.64 ps at FF) equal sign-off's. The slew stage's setup swaps had nothing to do on that run (no endpoint under 10 ps); they have acted only on the hold database of run `signoff-clean-3` (record `signoff-clean-3-slew-fix`).
+* Release 1.0 (`d02bed0`) precedes the three repairs and rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`). The repaired design signs off at both levels (record `signoff-clean-5`), but `signoff run --release` has not been run on its build, so no release names it yet.
+* The slew stage's hold swaps (`d3a79b2`) have acted on one database only, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
 * Four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
