@@ -12,9 +12,10 @@ Commands
 
    make bench-rates NUM_THREADS=4
 
-The target builds the bench of ``make bench`` and runs ``tb/bench_rates.py``, which writes the cases into ``build/bench/rates`` with the generator of the test vectors and runs ``+test=rates`` on each, four at a time.
-It writes every measurement to ``runs/bench-rates-receivers.csv`` and ``runs/bench-rates-stalls.csv`` and prints the stall summary below.
-The 1,279 runs took 2 min 38 s once the bench was built, and a second pass wrote the same two files byte for byte.
+The target builds the bench of ``make bench`` and runs ``tb/bench_rates.py``, which writes the cases into ``build/bench/rates`` with the generator of the test vectors and runs ``+test=rates`` on each, four at a time by default.
+It writes every measurement to ``runs/bench-rates-random.csv``, ``runs/bench-rates-receivers.csv`` and ``runs/bench-rates-stalls.csv`` and prints the summaries below.
+The 1,279 runs of receiver runs and stalls took 2 min 38 s once the bench was built, and a second pass wrote the same two files byte for byte.
+The 8,008 runs at random places were added later: ``make bench-rates NUM_THREADS=8`` made all 9,287 runs in 6 min 48 s beside a layout run, wrote the runs' and stalls' files byte for byte as before, and gave the same figures as a first pass of ``--parts random`` without the densities of one in 48 and 64.
 
 Receiver runs
 -------------
@@ -147,8 +148,80 @@ The cost per run and per run and tile are the frame's cost divided by the runs a
 
 At one receiver in sixteen the eight tiles make one record a cycle on average, which is all the link carries, so a backlog from one run is still there when the next one comes.
 Runs of up to four cost nothing at that density too, but runs of eight cost the frame 7% to 8%, and runs of 32 cost 29%.
-The block plan, section Trace records, says that the throughput holds while at most one point in sixteen is a receiver, with local bursts absorbed by the buffers and the queue.
-Here that holds only for runs of at most four.
+At one point in sixteen, the throughput holds here only for runs of at most four.
+
+Receivers at random places
+--------------------------
+
+Each frame is a kind-0 beat alone and random data, with the reset's profile and sources, at eight shapes: ``W`` = 8 by 128 rows, 16, 32, 64 and 128 by 64 rows, and 256, 512 and 1,024 by 24 rows.
+At one point in ``N`` it holds ``W * H / N`` receivers (rounded down), drawn one at a time at uniform random places, and a draw that would make a run of more than four adjacent receivers in its row is drawn again.
+``N`` is 12, 16, 18, 20, 22, 24, 28, 32, 48 and 64, with 100 draws, each from its own seed, at every shape and density.
+The script checks every draw before it runs it, and stops if a row holds a run of more than four or the count is not ``W * H / N``; with a draw function swapped by hand for one that returns a run of five, it stopped with ``draw 0 at 8 x 128, one in 12, breaks its rule``.
+A draw's cost is its span less the span of the same frame without receivers (722, 786, 1,426, 2,706, 5,266, 5,266, 10,386 and 20,626 cycles for the eight shapes).
+
+.. list-table:: 800 draws at each density, 100 at each shape
+   :header-rows: 1
+
+   * - One receiver in
+     - Draws that cost
+     - Worst cost, cycles
+     - Worst cost, any shape
+     - Worst cost, ``W`` of 256 and more
+   * - 12
+     - 800
+     - 2,468
+     - 25.35%
+     - 11.97%
+   * - 16
+     - 629
+     - 355
+     - 10.43%
+     - 1.92%
+   * - 18
+     - 96
+     - 54
+     - 6.79%
+     - 0.29%
+   * - 20
+     - 10
+     - 28
+     - 1.03%
+     - 0.30%
+   * - 22
+     - 4
+     - 16
+     - 0.15%
+     - 0.15%
+   * - 24
+     - 4
+     - 16
+     - 0.30%
+     - 0.15%
+   * - 28
+     - 2
+     - 16
+     - 0.30%
+     - 0.08%
+   * - 32
+     - 1
+     - 16
+     - 0.08%
+     - 0.08%
+   * - 48
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 64
+     - 0
+     - 0
+     - 0
+     - 0
+
+At one in sixteen the worst draw per shape cost 59, 82, 92, 172, 289, 95, 199 and 355 cycles, in the order of the shapes above; 16 by 64 cost most as a share (82 of 786 cycles).
+From one in 22 to one in 32 no draw cost more than 16 cycles, two cycles a tile, and at most three draws of 100 at any one shape cost anything.
+Evenly spread receivers at one in sixteen cost nothing (table Runs in every row), so these costs come from where the draws cluster.
+Which clusters cost, along a row or across the rows that the eight tiles pass at the same time and whose records share the link, was not worked out.
 
 Stalls
 ------
@@ -235,6 +308,6 @@ Not measured
 ------------
 
 Stalls longer than 48 cycles, more than one stall in a frame, a stall in the first two rows of a frame, ``trc_ready`` held low, and widths other than 1,024 were not measured.
-Receiver runs of 17 to 19, 21 to 23 and 25 to 31 points, runs that cross a row's end, and densities other than the patterns above were not measured.
+Receiver runs of 17 to 19, 21 to 23 and 25 to 31 points, runs that cross a row's end, random places with runs longer than four, heights other than those above, and densities between and beyond the ten above were not measured; 100 draws bound no placement that was not drawn.
 The per-tile split at ``a`` = 0 is not clean, as said above.
 All figures are from the RTL under Verilator, not from the netlists.

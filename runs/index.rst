@@ -318,8 +318,8 @@ Bench and sign-off runs:
      - ``make signoff`` in a fresh clone of ``9507b98`` (the port reference fix and setup swaps) with an empty ``build/``, stopped once in the top's global route and resumed
      - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-3``, its views byte-identical; the top's tree stage differs from that run's (mirroring count 25,378); top SIGNOFF PASS (29 checks): setup +30.1 ps at SS, hold +4.6 ps at FF, port skew 35.0 ps, slew 300.4 ps, drop 1.25%/0.98%, 386.5 mW, routing, DRC and LVS clean; every project check passes but the flat check, which fails on the top's latest register alone (+59.1 ps at SS, +59.9 ps at FF against 47), flat setup +7.4 ps and hold +2.9 ps
    * - ``bench-rates``
-     - ``make bench-rates``, runs of receivers and single stalls on frames 1,024 points wide
-     - runs of up to four receivers cost nothing, longer ones about two cycles a tile for every four receivers, and runs of eight or more at one receiver in sixteen cost the frame 7% to 29%. A stall of L cycles delays the frame by at most L cycles.
+     - ``make bench-rates``, runs of receivers and single stalls on frames 1,024 points wide, and receivers at random places at eight frame shapes and ten densities
+     - runs of up to four receivers cost nothing, longer ones about two cycles a tile for every four receivers, and runs of eight or more at one receiver in sixteen cost the frame 7% to 29%. At random places with no run over four, one in 48 and one in 64 cost nothing in 800 draws each, one in 22 to one in 32 up to 16 cycles in a few draws, and one in sixteen up to 10.4% (1.9% from W = 256). A stall of L cycles delays the frame by at most L cycles.
    * - ``repair-step-feeder-shift``
      - bench runs ``noconfig`` and ``burst`` on the RTL before and after ``cbe441e``, and the constraint check on both placed levels with the shift SDCs before and after ``8efed7a``
      - each test fails before its mend and passes after it: step 0 in every tile's records against steps 1 to 8; the 16 by 40 burst frame 949 cycles against 626 (594 without receivers); 6,594 and 14,464 unconstrained endpoints in shift at the tile and the top against none

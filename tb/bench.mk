@@ -74,7 +74,8 @@ bench-reset: $(BENCH_DIR)/fdtd_tb_random/Vfdtd_tb
 	done; \
 	exit $$failed
 
-# Cycles that receiver runs and stalls cost a frame, written to runs/bench-rates-receivers.csv and runs/bench-rates-stalls.csv
+# Cycles that receiver runs, receivers at random places and single stalls cost a frame, written to
+# runs/bench-rates-receivers.csv, runs/bench-rates-random.csv and runs/bench-rates-stalls.csv
 bench-rates: $(BENCH_DIR)/fdtd_tb/Vfdtd_tb
 	$(PYTHON) tb/bench_rates.py --bench $< --work $(BENCH_DIR)/rates --jobs $(NUM_THREADS)
 

@@ -37,19 +37,26 @@ STALL_CYCLES = range(1, 49)
 STALL_PLACES = [(2, 0), (9, 128), (16, 0), (-1, 128)]
 DROP_WAITS = (0, 1)
 
+# Receivers at random places: frame shapes (W, H), densities as one point in N, draws of each
+RANDOM_SHAPES = [(8, 128), (16, 64), (32, 64), (64, 64), (128, 64), (256, 24), (512, 24), (1024, 24)]
+RANDOM_ONE_IN = (12, 16, 18, 20, 22, 24, 28, 32, 48, 64)
+RANDOM_DRAWS = 100
+RANDOM_LONGEST_RUN = 4
 
-def base_planes():
+
+def base_planes(width=WIDTH, height=HEIGHT):
     rng = random.Random(11)
-    p = mc.plane(WIDTH, HEIGHT, lambda x, y: rng.randint(-mc.ONE, mc.ONE))
-    p_old = mc.plane(WIDTH, HEIGHT, lambda x, y: rng.randint(-mc.ONE, mc.ONE))
-    c = mc.plane(WIDTH, HEIGHT, lambda x, y: rng.randint(0, 491))
+    p = mc.plane(width, height, lambda x, y: rng.randint(-mc.ONE, mc.ONE))
+    p_old = mc.plane(width, height, lambda x, y: rng.randint(-mc.ONE, mc.ONE))
+    c = mc.plane(width, height, lambda x, y: rng.randint(0, 491))
     return p, p_old, c
 
 
 def frame(planes, receivers):
     p, p_old, c = planes
+    height, width = c.shape
     model = mc.model_words(c, np.zeros_like(c), receivers)
-    return mc.config_beats([mc.size_beat(WIDTH, HEIGHT, STEP_BASE)]) + mc.data_beats(p, p_old, model)
+    return mc.config_beats([mc.size_beat(width, height, STEP_BASE)]) + mc.data_beats(p, p_old, model)
 
 
 def run_marks(first, length):
@@ -136,6 +143,82 @@ def measure_receivers(bench, work):
     return plain_span, table
 
 
+# Receivers at random places
+
+def random_marks(rng, width, height, count):
+    """count receivers drawn one by one at uniform random places; a draw that would make a run of more than
+    RANDOM_LONGEST_RUN adjacent receivers in its row is drawn again."""
+    marks = np.zeros((height, width), dtype=np.int64)
+    points = [(x, y) for y in range(height) for x in range(width)]
+    rng.shuffle(points)
+    placed = 0
+    for x, y in points:
+        if placed == count:
+            break
+        left = 0
+        while x - left - 1 >= 0 and marks[y, x - left - 1]:
+            left += 1
+        right = 0
+        while x + right + 1 < width and marks[y, x + right + 1]:
+            right += 1
+        if left + 1 + right <= RANDOM_LONGEST_RUN:
+            marks[y, x] = 1
+            placed += 1
+    if placed != count:
+        raise RuntimeError(f"only {placed} of {count} receivers fit in {width} x {height}")
+    return marks
+
+
+def longest_run(marks):
+    longest = 0
+    for row in marks:
+        run = 0
+        for mark in row:
+            run = run + 1 if mark else 0
+            longest = max(longest, run)
+    return longest
+
+
+def measure_random(bench, work):
+    jobs, places = [], []
+    for width, height in RANDOM_SHAPES:
+        planes = base_planes(width, height)
+        plain = f"random_{width}x{height}_plain"
+        mc.write_case(work, plain, frame(planes, np.zeros((height, width), dtype=np.int64)))
+        jobs.append((work, plain))
+        places.append((width, height, 0, 0, 0, 0))
+        for one_in in RANDOM_ONE_IN:
+            count = width * height // one_in
+            for draw in range(RANDOM_DRAWS):
+                marks = random_marks(random.Random(f"{width}x{height}/{one_in}/{draw}"), width, height, count)
+                if longest_run(marks) > RANDOM_LONGEST_RUN or int(marks.sum()) != count:
+                    raise RuntimeError(f"draw {draw} at {width} x {height}, one in {one_in}, breaks its rule")
+                name = f"random_{width}x{height}_{one_in}_{draw}"
+                mc.write_case(work, name, frame(planes, marks))
+                jobs.append((work, name))
+                places.append((width, height, one_in, draw, count, longest_run(marks)))
+    results = bench.each(jobs)
+    table = []
+    plain_span = None
+    for (width, height, one_in, draw, count, run), (span, _) in zip(places, results):
+        if one_in == 0:
+            plain_span = span
+            continue
+        table.append([width, height, one_in, draw, count, run, span, span - plain_span,
+                      f"{100 * (span - plain_span) / plain_span:.2f}"])
+    return table
+
+
+def random_summary(table):
+    print(f"{'W x H':10s} {'one in':7s} {'draws':6s} {'costing':8s} {'worst cycles':13s} {'worst %':8s}")
+    for width, height in RANDOM_SHAPES:
+        for one_in in RANDOM_ONE_IN:
+            rows = [row for row in table if row[:3] == [width, height, one_in]]
+            costing = sum(1 for row in rows if row[7] > 0)
+            worst = max(rows, key=lambda row: row[7])
+            print(f"{f'{width} x {height}':10s} {one_in:<7d} {len(rows):<6d} {costing:<8d} {worst[7]:<13d} {worst[8]:8s}")
+
+
 # Stalls
 
 def stall_frames(work):
@@ -184,21 +267,34 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for the generated cases")
     parser.add_argument("--out", type=Path, default=ROOT / "runs")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--parts", nargs="+", choices=("runs", "stalls", "random"),
+                        default=["runs", "stalls", "random"], help="the measurements to make, all by default")
     args = parser.parse_args()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     bench = Bench(args.bench.resolve(), args.jobs)
 
+    if "random" in args.parts:
+        table = measure_random(bench, work)
+        write_csv(args.out / "bench-rates-random.csv",
+                  ["width", "height", "one_in", "draw", "receivers", "longest_run", "span", "cost", "cost_percent"],
+                  table)
+        random_summary(table)
+    if "runs" in args.parts:
+        measure_runs(bench, work, args.out)
+    if "stalls" in args.parts:
+        stalls = measure_stalls(bench, work)
+        write_csv(args.out / "bench-rates-stalls.csv",
+                  ["frame", "stall", "row", "beat_in_row", "wait", "cycles", "span", "delay"], stalls)
+        summary(stalls)
+
+
+def measure_runs(bench, work, out):
     plain_span, receivers = measure_receivers(bench, work)
     tiles = [f"tile_{k}" for k in range(fm.TILES)]
-    write_csv(args.out / "bench-rates-receivers.csv",
+    write_csv(out / "bench-rates-receivers.csv",
               ["receivers", "first_x", "run_length", "runs", "span", "cost", *tiles, "rest"], receivers)
     print(f"frame of {WIDTH} x {HEIGHT} without receivers: {plain_span} cycles")
-
-    stalls = measure_stalls(bench, work)
-    write_csv(args.out / "bench-rates-stalls.csv",
-              ["frame", "stall", "row", "beat_in_row", "wait", "cycles", "span", "delay"], stalls)
-    summary(stalls)
 
 
 if __name__ == "__main__":
