@@ -51,8 +51,7 @@ The port registers lie within 22.9 ps of that mean at SS, 18.6 ps at TT and 15.6
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
 It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
-``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third, so a beat taken at either of the first two edges is lost in the reset.
-It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, and a beat offered earlier waits for that edge.
+The block plan, section Reset, gives ``in_ready`` through a reset and after it; a beat offered before ``in_ready`` is high again waits for that edge.
 ``out_valid`` and ``trc_valid`` may show beats of an interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and the fabric discards that frame's output.
 
 Test
@@ -157,8 +156,8 @@ The flat check across both levels is the one that counts for the paths across th
 Known limits
 ============
 
-Both levels of the repaired design give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
-Release 1.0 (``d02bed0``) precedes the repairs of the tiles' steps after a reset, the feeders' read rule and the shift constraints; no release names the repaired design yet.
+Both levels give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
+No release names the present design; release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
 
 * In the flat check, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
 * Flat hold across the tile's edge has 2.3 ps of margin at FF, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off reads 3.4 ps at FF on its worst hold path, inside slot 0's feeder.
@@ -167,7 +166,7 @@ Release 1.0 (``d02bed0``) precedes the repairs of the tiles' steps after a reset
 * After routing, the slew stage gave one cell near its slew limit (``_50059_``) and six cells on setup paths a faster flavour, and two wire buffers and two registers a slower one for hold at FF, so the top's worst signal slew is 284.0 ps at SS against 320 ps (run ``signoff-clean-5``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
-* Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers. Longer runs stall the tiles while their records drain, by up to ``n / 2`` cycles a tile for a single run of ``n`` (run ``bench-rates``), and the block plan, section Trace records, gives the cost of repeated runs.
+* Receivers can cost a frame cycles, depending on how many there are and where they lie; the block plan, section Trace records, gives the placements at which rows keep ``W / 2`` cycles and the measured costs of runs and of random places.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
 * Four mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7, a reset with a record in flight, whose runs show no change to anything that the interface specification defines, and 21, 102 and 106, which left every port unchanged over 44 runs.
 * The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

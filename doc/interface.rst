@@ -5,7 +5,7 @@ Grayling-FDTD interface
 The block has one clock, one synchronous reset and three valid and ready streams: 256-bit input, 192-bit output and a 64-bit receiver trace.
 Every port and register is in the one ``clk`` domain, so the block has no clock-domain crossing.
 Every port sits on the north edge, where the fabric bridge abuts.
-The arithmetic, the frame rules and the reset timing referred to here are in the block plan (doc/plan.rst).
+The arithmetic, the frame rules and the reset timing referred to here are in the block plan.
 
 Ports of ``fdtd_top``
 =====================
@@ -287,6 +287,6 @@ Where requests meet
    * - records of different tiles
      - order between tiles is free; each tile's own records stay in raster order
    * - reset in mid-traffic
-     - see the reset timing in the block plan; the interrupted frame's output is incomplete and is discarded by the fabric
+     - see the block plan, section Reset; the interrupted frame's output is incomplete and is discarded by the fabric
    * - a beat in the first cycle after reset ends
-     - not taken. ``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third. It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, and the beat is taken at that edge.
+     - not taken; the beat waits for the edge where ``in_ready`` is first high again, which the block plan, section Reset, gives

@@ -357,10 +357,13 @@ The link ends in the 64-record queue east of slot 7, which drives the trace stre
 
 The link takes one record a cycle for the whole chain.
 The eight tiles together leave ``16 * rho`` records a cycle at a receiver density of ``rho`` records a point, so the link is fully loaded at one receiver in sixteen points.
-Rows keep ``W / 2`` cycles while receivers are at most one point in sixteen and no row holds a run of more than four adjacent receivers.
+Rows keep ``W / 2`` cycles while no row holds a run of more than four adjacent receivers and receivers are at most one point in sixteen, spread as evenly as every sixteenth point or runs of four every 64 points.
 A longer run stalls each tile while its records drain.
 In run ``bench-rates`` a single run of ``n`` receivers cost each tile at most ``n / 2`` cycles (4 for a pair-aligned group of eight, 16 for a run of 32).
 Runs repeated at one point in sixteen cost each tile 1.2 cycles a run for groups of eight every 128 points, 3.0 for groups of 16 every 256 and 17.1 for groups of 32 every 512, since one run's records may still hold the link when the next run comes.
+Receivers at random places cluster, and clusters cost cycles at lower mean densities too.
+In run ``bench-rates``, with 100 draws at each of eight frame shapes from 8 x 128 to 1,024 x 24 points and no run of more than four, one receiver in 48 or in 64 cost nothing in any draw.
+One in 22 to one in 32 cost up to 16 cycles a frame, in at most three draws of 100 at any shape; one in 20 cost up to 1.0% of the frame, one in 18 up to 6.8%, and one in sixteen up to 10.4%, or 1.9% from ``W = 256`` up.
 Denser receivers, such as a whole row, stall the chain through the stall enables and lose no record.
 
 Flow control
@@ -465,8 +468,8 @@ The minimum reset is 32 cycles: ``rst_n`` must be low at 32 consecutive rising e
 That covers the 18 stages to the east end plus the eleven gated lane stages and the feeder's three, each clocked at least once while its reset is active.
 A reset ends every frame and configuration in flight and restores the reset values of the configuration.
 
-``in_ready`` is high at the first two rising edges that sample ``rst_n`` low and low from the third.
-A beat transferred at either of the first two edges is accepted and then lost in the reset.
+At the first two rising edges that sample ``rst_n`` low, ``in_ready`` follows its rules as before the reset, and a beat taken at either is lost in the reset.
+It is low from the third.
 It is first high again at the rising edge 21 cycles after the first one that samples ``rst_n`` high, once the east end has left reset.
 ``out_valid`` and ``trc_valid`` may still show beats of the interrupted frame for up to 18 cycles after ``rst_n`` is first sampled low, and never after that until new input has passed the chain.
 
