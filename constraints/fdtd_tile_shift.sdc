@@ -3,9 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en is left free with the other inputs' budget, not held high by case analysis. Held at 1 it also
-# holds the test enable of every clock gate, and the timer then passes no rising edge through the gates,
-# which left every register behind a gate untimed in this mode.
+# scan_en takes the other inputs' budget and no case analysis, so that every register behind a clock gate is timed
+# in this mode: a constant 1 on it would also hold the test enable of every gate, and the timer passes
+# no rising edge through a gate whose enable is held.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -6,16 +6,15 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-Commits `cbe441e` and `8efed7a` mend three faults of the laid-out design (record `runs/repair-step-feeder-shift.rst`): the tiles' steps after a reset, a feeder's rate after a stall, and the shift constraints, which left every register behind a clock gate untimed.
-The repaired design gives SIGNOFF PASS at both levels, and the project's flat check misses on one figure.
-`make signoff` in a fresh clone of commit `2c4d77e` with an empty build folder stopped in the top's slew stage on a hold miss at FF; the clone was brought to commit `d3a79b2`, whose slew stage also slows the cells of paths short of hold (record `runs/top-slew-hold-swaps.rst`), and `make signoff` run again there made the top from its slew stage on, since no earlier stage's inputs had changed (run `signoff-clean-5`, record `runs/signoff-clean-5.rst`). It gave:
+Both levels give SIGNOFF PASS, and the project's flat check misses on one figure.
+The figures are from run `signoff-clean-5` (record `signoff-clean-5`): `make signoff` at commit `d3a79b2` on a build from an empty folder whose stages up to the top's hold stage, which have the same inputs at both commits, were made at `2c4d77e`. It gave:
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps in both modes; every project check of the tile passes.
 * `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (29 checks): setup +14.4 ps at SS, hold at every corner (+3.4 ps at FF) in both modes, with every gated register timed in shift, signal slew 284.0 ps at SS against 320, clock slew, port skew (22.9 ps against 47.05), drop, cell count, outline, routing, DRC and LVS.
 * `make flat-checks` passes setup (+14.7 ps at SS) and hold (+2.3 ps at FF) in both modes, and the top's registers lie within 47 ps of their mean; it fails on the memories' lead: the earliest memory clock pin is 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps. It stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
-Release 1.0 is commit `d02bed0` (tag `release-1.0`), which precedes the three repairs: `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `runs/release-1.0.rst`). The release bars have not been run on the repaired design.
+Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `release-1.0`). In that release a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed; the present design has none of these faults, and the release bars have not been run on it.
 A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-5`: the tile 54 minutes, the top's flow about 3.8 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 69 minutes).
 
 ## Targets and results
@@ -78,7 +77,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: model tests, vector check, RAM wrapper test, four-state reset check, every bench run from three random starts, sign-off's lock, design, bench, coverage and mutant checks, both levels' flow through placement with the floorplan, constraint and supply check, the tile's views, and sign-off's early runs on both placed levels; the tests, the function checks and the flow run side by side in up to `CI_JOBS` (8) jobs |
 | `make bench` | the twelve runs of the top-level testbench under Verilator (`tb/runs.rst` lists them) |
 | `make bench-reset` | every bench run from random starts of every flop and memory, three seeds |
-| `make bench-rates` | what runs of receivers and single stalls cost a frame, written to `runs/bench-rates-receivers.csv` and `runs/bench-rates-stalls.csv` (record `bench-rates`) |
+| `make bench-rates` | what runs of receivers, receivers at random places and single stalls cost a frame, written to `runs/bench-rates-receivers.csv`, `runs/bench-rates-random.csv` and `runs/bench-rates-stalls.csv` (record `bench-rates`) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the reference model |
 | `make fdtd_tile-final`, `make fdtd_top-final` | the flow of one level to its final database, DEF, netlist and GDS; the top's ECO stage after detailed route trims the clock taps and gates off the registers' mean, repairs timing, slew and load on OpenRCX parasitics, and routes again when it acted; the hold stage after it gives a register that the tree builder hung on a net of clock buffers its own buffer, repairs hold on the extracted routing, with the nets that it creates on placement estimates and buffers only where setup keeps 40 ps, and routes only the changed nets (added after the clean run of `8b584cd`; runs `top-hold-round`, `top-hold-setup`, `top-hold-estimates`, `signoff-clean-2`); the slew stage after it gives each driver over its slew or load limit, or within 5% of it, at SS or FF the next faster flavour of its cell, with the same footprint and pins, so that no wire changes, gives the cells of each path under 10 ps of setup at SS the same swap, and those of each path under 2 ps of hold at FF, its launching register included, the next slower flavour where setup keeps 10 ps, and fails on any limit still broken or on negative setup or hold (added after `signoff-clean-2`; hold swaps from `d3a79b2`, record `top-slew-hold-swaps`) |
 | `make fdtd_tile-check`, `make fdtd_top-check` | the floorplan, constraint and supply checks on a placed level |
@@ -118,7 +117,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The flat hold margin at FF is 2.3 ps on the repaired design's clean run (record `signoff-clean-5`), on a path from tile 1's trace buffer into slot 1's merge buffer, and the top's own sign-off reads 3.4 ps at FF (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.0 (`d02bed0`) precedes the three repairs and rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`). The repaired design signs off at both levels (record `signoff-clean-5`), but `signoff run --release` has not been run on its build, so no release names it yet.
+* No release names the present design: it signs off at both levels (record `signoff-clean-5`), but `signoff run --release` has not been run on its build. Release 1.0 (`d02bed0`) rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`).
 * The slew stage's hold swaps (`d3a79b2`) have acted on one database only, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
 * Four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
