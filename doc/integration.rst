@@ -157,7 +157,7 @@ Known limits
 ============
 
 Both levels give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
-No release names the present design; release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
+Release 1.1 is commit ``2b8e090``, the present design, on which ``signoff run --release`` gives SIGNOFF PASS at both levels (record ``release-1.1``); release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
 
 * In the flat check, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
 * Flat hold across the tile's edge has 2.3 ps of margin at FF, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off reads 3.4 ps at FF on its worst hold path, inside slot 0's feeder.

@@ -307,7 +307,7 @@ Bench and sign-off runs:
      - the stage swapped ``_80031_`` (337.4 ps at SS) and ``_53834_`` (307.4 ps) to LVT; tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks), slew 300.8 ps against 320, setup +29.6 ps, hold +5.7 ps at FF; flat check failed on the top's latest register alone (+59.6 ps against 47)
    * - ``release-1.0``
      - ``signoff run --release`` on both levels at ``d02bed0``, in the clone of run ``signoff-clean-2-slew``; earlier, the tile's alone at ``8b584cd`` and ``0f83adf``
-     - tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, 6,920 s; release 1.0 is ``d02bed0``, tag ``release-1.0``
+     - tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, 6,920 s; release 1.0 is ``d02bed0``
    * - ``signoff-clean-3``
      - ``make signoff`` in a fresh clone of ``d02bed0`` with an empty ``build/``, stopped once in the top's ECO stage and resumed
      - tile SIGNOFF PASS (27 checks) with the figures of ``signoff-clean-2``; the top's tree stage differs from that run's (mirroring count 25,376 against 25,378); top SIGNOFF FAIL on setup alone, -1.5 ps at SS behind ``trc_ready``, since the flow's routed stages chose the ports' reference register before reading parasitics (41 ps of input slack that sign-off does not give); hold +5.7 ps at FF, port skew 42.4 ps, drop, DRC, routing and LVS met; flat check failed on the top's latest register at FF alone (+50.0 ps against 47; +45.6 ps at SS), flat setup +1.0 ps and hold +3.0 ps
@@ -329,3 +329,6 @@ Bench and sign-off runs:
    * - ``signoff-clean-5``
      - ``make signoff`` in a fresh clone of ``2c4d77e`` (the repaired RTL and shift SDCs) with an empty ``build/``; its top's slew stage failed on hold at FF, and the clone was then brought to ``d3a79b2`` and ``make signoff`` run again, which made the top from its slew stage on, every earlier stage's hash unchanged
      - tile SIGNOFF PASS (27 checks), setup +14.9 ps, hold +8.8 ps, shift mode with every gated register timed; top SIGNOFF PASS (29 checks): setup +14.4 ps at SS, hold +3.4 ps at FF, port skew 22.9 ps, slew 284.0 ps, drop 1.24%/0.99%, 386.4 mW, routing, DRC and LVS clean; every project check passes but the flat check, which fails on the memories' lead alone (earliest memory clock pin 5.8 ps before its bound at SS), with the top's registers within the window, flat setup +14.7 ps and hold +2.3 ps
+   * - ``release-1.1``
+     - ``make signoff``, ``signoff run --release`` on both levels and ``make handoff-check`` in a fresh clone of ``2b8e090`` on the build of run ``signoff-clean-5``, whose flow inputs are those of ``2b8e090``
+     - every flow stage current; tile SIGNOFF PASS, 28 checks, 1,324 s; top SIGNOFF PASS, 30 checks, 4,364 s; handoff-check 3,220 arcs within 10 ps; the flat check fails on the memories' lead alone, as in ``signoff-clean-5``; release 1.1 is ``2b8e090``

@@ -5,7 +5,7 @@ Release 1.0 is made from commit ``d02bed0``, whose ``make signoff`` gave SIGNOFF
 That run used the build folder that the clean run of commit ``0f83adf`` had filled from empty (record ``signoff-clean-2``): every stage through the top's hold stage is that run's, with inputs unchanged at ``d02bed0``, and the slew stage, fill, final, every check, both ``--record`` runs and both release runs below ran at ``d02bed0`` in that clone, whose tree was clean.
 The project's flat check misses on the top's register window (``signoff/pending``, three attempts), so ``make signoff`` ends ``MAKE SIGNOFF FAILED: flat-checks``.
 A run of ``d02bed0`` from an empty folder is under way (record ``signoff-clean-3``).
-The tag ``release-1.0`` marks commit ``d02bed0``.
+A tag ``release-1.0`` was set on ``d02bed0`` in the checkout of that session; tags do not land, so the repository names the release by its commit.
 
 Release runs at d02bed0
 -----------------------

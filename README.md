@@ -14,7 +14,7 @@ The figures are from run `signoff-clean-5` (record `signoff-clean-5`): `make sig
 * `make flat-checks` passes setup (+14.7 ps at SS) and hold (+2.3 ps at FF) in both modes, and the top's registers lie within 47 ps of their mean; it fails on the memories' lead: the earliest memory clock pin is 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps. It stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
-Release 1.0 is commit `d02bed0` (tag `release-1.0`): `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks) in the clone of run `signoff-clean-2-slew` (record `release-1.0`). In that release a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed; the present design has none of these faults, and the release bars have not been run on it.
+Release 1.1 is commit `2b8e090`, the present design (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), `make signoff` at that commit gives the figures below, and `make handoff-check` passes. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
 A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-5`: the tile 54 minutes, the top's flow about 3.8 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 69 minutes).
 
 ## Targets and results
@@ -117,7 +117,7 @@ Every miss stands in `signoff/pending` with its figure and cause.
 * The flat hold margin at FF is 2.3 ps on the repaired design's clean run (record `signoff-clean-5`), on a path from tile 1's trace buffer into slot 1's merge buffer, and the top's own sign-off reads 3.4 ps at FF (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* No release names the present design: it signs off at both levels (record `signoff-clean-5`), but `signoff run --release` has not been run on its build. Release 1.0 (`d02bed0`) rests on a build whose stages through the top's hold stage ran at `0f83adf` (run `signoff-clean-2`).
+* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`); no run of the present flow inputs has gone from an empty folder to its end in one go. A run of `cab1e22` from an empty folder, with those inputs, was under way when this was written (tile signed off, top in its ECO stage); a stop ends it, and the stage rule lets a later run resume it.
 * The slew stage's hold swaps (`d3a79b2`) have acted on one database only, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
 * Four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
