@@ -53,7 +53,7 @@ Rows marked as open have no covering result yet.
    * - 8
      - A row of adjacent receivers makes two records a cycle in each tile against one record a cycle into the queue.
      - minor
-     - The trace path stalls the chain without losing a record. The plan states the receiver placements at which throughput holds and what runs and random places cost.
+     - The trace path stalls the chain without losing a record. The plan states the receiver placements at which throughput holds and what runs cost.
      - bench run ``dense`` with ``trc_ready`` toggling
    * - 9
      - Three lanes need 1,056 bits of line-buffer access a cycle where four macros give 768, and one lane takes 1,048,576 cycles before fill.

@@ -166,7 +166,7 @@ Release 1.1 is commit ``2b8e090``, the present design, on which ``signoff run --
 * After routing, the slew stage gave one cell near its slew limit (``_50059_``) and six cells on setup paths a faster flavour, and two wire buffers and two registers a slower one for hold at FF, so the top's worst signal slew is 284.0 ps at SS against 320 ps (run ``signoff-clean-5``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
-* Receivers can cost a frame cycles, depending on how many there are and where they lie; the block plan, section Trace records, gives the placements at which rows keep ``W / 2`` cycles and the measured costs of runs and of random places.
+* Receivers can cost a frame cycles, depending on how many there are and where they lie; the block plan, section Trace records, gives the placements at which rows keep ``W / 2`` cycles and what runs of receivers cost.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
 * Four mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7, a reset with a record in flight, whose runs show no change to anything that the interface specification defines, and 21, 102 and 106, which left every port unchanged over 44 runs.
 * The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

@@ -361,9 +361,7 @@ Rows keep ``W / 2`` cycles while no row holds a run of more than four adjacent r
 A longer run stalls each tile while its records drain.
 In run ``bench-rates`` a single run of ``n`` receivers cost each tile at most ``n / 2`` cycles (4 for a pair-aligned group of eight, 16 for a run of 32).
 Runs repeated at one point in sixteen cost each tile 1.2 cycles a run for groups of eight every 128 points, 3.0 for groups of 16 every 256 and 17.1 for groups of 32 every 512, since one run's records may still hold the link when the next run comes.
-Receivers at random places cluster, and clusters cost cycles at lower mean densities too.
-In run ``bench-rates``, with 100 draws at each of eight frame shapes from 8 x 128 to 1,024 x 24 points and no run of more than four, one receiver in 48 or in 64 cost nothing in any draw.
-One in 22 to one in 32 cost up to 16 cycles a frame, in at most three draws of 100 at any shape; one in 20 cost up to 1.0% of the frame, one in 18 up to 6.8%, and one in sixteen up to 10.4%, or 1.9% from ``W = 256`` up.
+Other placements, random ones included, cost cycles wherever receivers cluster, and that cost is not specified.
 Denser receivers, such as a whole row, stall the chain through the stall enables and lose no record.
 
 Flow control
