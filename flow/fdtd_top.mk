@@ -137,11 +137,12 @@ fdtd_top.eco.HOLD_MARGIN_PS := 8
 fdtd_top.eco.SLEW_MARGIN_PCT := 10
 fdtd_top.eco.CAP_MARGIN_PCT := 10
 # Routing leaves the strip's taps later than the band's, so each tap and gate off the registers' mean by
-# more than 0.6 of a stage skips the buffer ahead of it or gets one more
+# more than 0.6 of a stage skips the buffer ahead of it or gets one more, and so does each memory off its lead
 fdtd_top.eco.CLOCK_TRIM_SCRIPT_FILES := flow/scripts/top/clock_trunk.tcl flow/scripts/top/clock_balance.tcl \
   flow/scripts/top/clock_trim.tcl
 fdtd_top.eco.CTS_BUFFER := $(fdtd_top.cts.CTS_BUFFER)
 fdtd_top.eco.RAM_MASTERS := $(fdtd_top.cts.RAM_MASTERS)
+fdtd_top.eco.CLOCK_RAM_LEAD_PS := $(fdtd_top.cts.CLOCK_RAM_LEAD_PS)
 fdtd_top.eco.CLOCK_STAGE_PS := 30
 
 # Hold round on the ECO's routing: repair on its extracted parasitics, only the changed nets routed again.

@@ -91,6 +91,9 @@ set spef [extract_routed]
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
+if {[info procs report_clock_balance] ne ""} {
+  report_clock_balance eco_after
+}
 append summary \n[eco_summary after]
 append summary "\n[llength $moved] new or resized cells, $rerouted nets routed again"
 report_to eco_summary.txt puts $summary
