@@ -65,6 +65,40 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
+# The signal nets of the cells beside them lose their wires too. Kept, one of them that the router tore
+# up in its second pass had a pin without an access point (DRT-1231), and the stage stopped.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  set row [expr {[$box yMin] / $bucket}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $buckets $key]} continue
+      foreach other [dict get $buckets $key] {
+        set near [$other getBBox]
+        if {[$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach} continue
+        if {[$near yMin] > [$box yMax] + $reach || [$near yMax] < [$box yMin] - $reach} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+          dict set nets [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "$neighbours nets of cells within 2 um of them"
+
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
