@@ -92,9 +92,11 @@ signoff_run_checks = for check in $(1); do \
 signoff-tile-checks:
 	@$(call signoff_run_checks,$(SIGNOFF_TILE_CHECKS),tile)
 
+# A top whose flow fails has no final database of this run, so its checks are listed as failed, not run
 signoff-top-checks:
-	$(MAKE) fdtd_top-final || { echo fdtd_top-final >> $(FLOW_BUILD)/signoff-failed.top; exit 0; }
-	@$(call signoff_run_checks,$(SIGNOFF_TOP_CHECKS),top)
+	@if $(MAKE) fdtd_top-final; then $(call signoff_run_checks,$(SIGNOFF_TOP_CHECKS),top); \
+	else echo "fdtd_top-final failed, so these checks were not run: $(SIGNOFF_TOP_CHECKS)"; \
+	  printf '%s\n' fdtd_top-final $(SIGNOFF_TOP_CHECKS) >> $(FLOW_BUILD)/signoff-failed.top; fi
 
 signoff-tile:
 	signoff run signoff/fdtd_tile.toml --record -j $(SIGNOFF_JOBS)
