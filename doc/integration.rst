@@ -159,7 +159,7 @@ Known limits
 Both levels give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
 Release 1.1 is commit ``2b8e090``, the present design, on which ``signoff run --release`` gives SIGNOFF PASS at both levels (record ``release-1.1``); release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
 
-* In the flat check, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
+* In the flat check of run ``signoff-clean-5``, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. The present commit's ECO stage holds the memories to their lead, and on run ``top-memory-lead`` the earliest leads by 106.3 ps at SS; that run's top sign-off had not ended when this was written. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
 * Flat hold across the tile's edge has 2.3 ps of margin at FF, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off reads 3.4 ps at FF on its worst hold path, inside slot 0's feeder.
 
 * The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
@@ -168,5 +168,5 @@ Release 1.1 is commit ``2b8e090``, the present design, on which ``signoff run --
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
 * Receivers can cost a frame cycles, depending on how many there are and where they lie; the block plan, section Trace records, gives the placements at which rows keep ``W / 2`` cycles and what runs of receivers cost.
 * The top's own logic carries about 9,900 inverters behind its QN-only scan flops (the block plan, section Size). Folding them into the logic is area recovery that this revision does not do.
-* Four mutants of sign-off's draw survive (runs ``mutants-first`` and ``mutants-survivors``): 7, a reset with a record in flight, whose runs show no change to anything that the interface specification defines, and 21, 102 and 106, which left every port unchanged over 44 runs.
+* Four mutants of sign-off's draw survive at the top (runs ``mutants-first`` and ``mutants-survivors``): 7, a reset with a record in flight, whose runs show no change to anything that the interface specification defines, and 21, 102 and 106, which left every port unchanged over 44 runs. Five survive at the tile: two in the damping profile's row index and write address, and three in the control draw, on the restart after a width or height write and on the trace FIFO's kept flags.
 * The scan chains are flushed by a shifted pattern on the final netlists; no ATPG pattern set exists, so stuck-at coverage is not known.

@@ -332,3 +332,6 @@ Bench and sign-off runs:
    * - ``release-1.1``
      - ``make signoff``, ``signoff run --release`` on both levels and ``make handoff-check`` in a fresh clone of ``2b8e090`` on the build of run ``signoff-clean-5``, whose flow inputs are those of ``2b8e090``
      - every flow stage current; tile SIGNOFF PASS, 28 checks, 1,324 s; top SIGNOFF PASS, 30 checks, 4,364 s; handoff-check 3,220 arcs within 10 ps; the flat check fails on the memories' lead alone, as in ``signoff-clean-5``; release 1.1 is ``2b8e090``
+   * - ``top-memory-lead``
+     - ``make signoff`` in a clone of ``ef1bb6e`` (the memories' trim) on a copy of run ``signoff-clean-5``'s build, so the top ran again from its ECO stage; its hold stage stopped on DRT-1231, and the clone was brought to ``e49b03f`` and run again
+     - earliest memory 106.3 ps ahead of the top's mean at SS (127.8 before, bound 122); flat setup +14.9 ps at SS, hold +1.8 ps at FF; tile SIGNOFF PASS (27 checks); the top's sign-off had not ended when the record was written

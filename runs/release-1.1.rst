@@ -56,7 +56,7 @@ Verdict lines
    SIGNOFF PASS fdtd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Each ``record`` check compared the run's figures with ``runs/signoff.csv`` of ``2b8e090`` and passed (16 of 16 items for the tile, 18 of 18 for the top).
-The mutant draws caught 28 of 30 and 17 of 20 at the tile (survivors 16, 25 and 93) and 28 of 30 and 18 of 20 at the top (survivors 7, 21, 102 and 106), above the bars of 85% and 70%.
+The mutant draws caught 28 of 30 and 17 of 20 at the tile (survivors 16 and 25 of the whole draw, and 93, 98 and 104 of the control draw) and 28 of 30 and 18 of 20 at the top (survivors 7 and 21, and 102 and 106), above the bars of 85% and 70%.
 
 Hand-off
 --------

@@ -14,7 +14,8 @@ The figures are from run `signoff-clean-5` (record `signoff-clean-5`): `make sig
 * `make flat-checks` passes setup (+14.7 ps at SS) and hold (+2.3 ps at FF) in both modes, and the top's registers lie within 47 ps of their mean; it fails on the memories' lead: the earliest memory clock pin is 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps. It stands in `signoff/pending`, so `make signoff` ends `MAKE SIGNOFF FAILED: flat-checks`.
 * Every other project check of the top passes: floorplan and supply, targets, scan shift through all eight chains and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
-Release 1.1 is commit `2b8e090`, the present design (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), `make signoff` at that commit gives the figures below, and `make handoff-check` passes. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
+The present commit holds the memories' clock lead in the top's ECO stage (record `top-memory-lead`); its top's sign-off had not ended when it landed, so the figures below stay those of `signoff-clean-5`.
+Release 1.1 is commit `2b8e090` (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gives SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), `make signoff` at that commit gives the figures below, and `make handoff-check` passes. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
 A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-5`: the tile 54 minutes, the top's flow about 3.8 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 69 minutes).
 
 ## Targets and results
@@ -113,13 +114,14 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The flat check's memory lead: on the repaired design's clean run (record `signoff-clean-5`) the earliest of the 34 memory clock pins is 127.8 ps ahead of the top's register mean at SS, 5.8 ps beyond the block plan's bound of the 75 ps lead plus the 47 ps window; at FF they lie within it. No attempt has been made on it yet. The top's registers now lie within the window (latest +40.4 ps at SS, +43.0 ps at FF), where the runs before the repairs missed it on the top's latest register, in the tail of slot 3's bank-0 capture group (+59.1 and +59.9 ps on the clean run of `9507b98`, record `signoff-clean-4`; three attempts, runs `top-clock-reparent` and `top-cts-reparent`).
-* The flat hold margin at FF is 2.3 ps on the repaired design's clean run (record `signoff-clean-5`), on a path from tile 1's trace buffer into slot 1's merge buffer, and the top's own sign-off reads 3.4 ps at FF (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
+* The flat check's memory lead: on run `signoff-clean-5` the earliest memory clock pin was 127.8 ps ahead of the top's register mean at SS, 5.8 ps beyond the block plan's bound of 122 ps, because the ECO stage's clock trim moved two taps with memories below them. From `ef1bb6e` the trim holds each memory to its lead as well. On run `top-memory-lead` (commit `e49b03f`, the top again from its ECO stage on that run's build) the flat check's figures read the earliest memory 106.3 ps ahead at SS, every memory and register within its limit at SS and FF, setup +14.9 ps and hold +1.8 ps at FF; the top's sign-off of that run was still running when this was written, so the row stays in `signoff/pending` until a whole `make signoff` at the present commit ends with the flat check passed.
+* The flat hold margin at FF is 2.3 ps on run `signoff-clean-5` and 1.8 ps on run `top-memory-lead`, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off read 3.4 ps at FF on `signoff-clean-5` (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`); no run of the present flow inputs has gone from an empty folder to its end in one go. A run of `cab1e22` from an empty folder, with those inputs, was under way when this was written (tile signed off, top in its ECO stage); a stop ends it, and the stage rule lets a later run resume it.
+* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`). The present commit changes the top's ECO and hold stages, and its top has been built only from the ECO stage on, on a copy of that build (record `top-memory-lead`); no run of the present flow inputs has gone from an empty folder to its end in one go. The run of `cab1e22` from an empty folder was stopped by hand in its top's ECO stage, to free the cores for that run.
+* The hold stage routes again the signal nets of every cell within 2 um of a new or resized cell (`e49b03f`), 11,246 nets on run `top-memory-lead`, after the router stopped on a pin without an access point (DRT-1231). The 2 um reach was not varied, and the stage's hold at FF on its own extraction ended at -7.65 ps on that run, which the slew stage mended (+2.89 ps).
 * The slew stage's hold swaps (`d3a79b2`) have acted on one database only, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
-* Four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn.
+* At the top, four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn. At the tile, five survive, above both bars (28 of 30 and 17 of 20 caught): 16 and 25 (the damping profile's row index and write address) and, in the control draw, a height write's restart, the trace FIFO's kept flags and the restart on a width or height write (93, 97 and 103 in `make signoff`'s draw; 93, 98 and 104 in the release run's draw, record `release-1.1`). No test has been written for them yet.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
 * The hold stage's register isolation (`flow/scripts/clock_eco.tcl`) walks the clock nets in the same six-line loop as the tree stage's leaf split (`flow/scripts/top/clock_trunk.tcl`); sharing it would change the tree stage's inputs and so every later stage of the top.
