@@ -337,7 +337,10 @@ Bench and sign-off runs:
      - earliest memory 106.3 ps ahead of the top's mean at SS (127.8 before, bound 122); flat setup +14.9 ps at SS, hold +1.8 ps at FF; tile SIGNOFF PASS (27 checks); the top's sign-off had not ended when the record was written
    * - ``top-grid-m7``
      - the top's grid stage from an empty folder at ``271b211``, with the tile's views from its own grid stage; the checkpoint through the own deck and the kit's M7 rules on the whole die, before and after the grid ECO stage's script
-     - 10 M7 bends and 2 M7 gaps of 4 and 20 nm at the tiles' north edge before, none after; the kit's M7 rules agree (20 and 4 markers before, none after)
+     - 10 M7 bends and 2 M7 gaps of 4 and 20 nm at the tiles' north edge before, none after; the kit's M7 rules agree (20 and 4 markers before, none after); on two final GDS files of ``8a4b3d4`` built from run ``signoff-clean-6``'s detailed route, the same 12 markers without the grid ECO stage and none with it, and sign-off's ``lvs`` and ``ir`` pass with it (1.21% on VDD)
    * - ``bench-full-frame``
      - ``make bench`` and ``make bench-reset`` with ``+test=noconfig_full``, on the committed RTL and with the feeders' reset row count one row short; ``signoff run signoff/fdtd_top.toml --only faults``
      - the run passes on the committed RTL and fails on the change (watchdog at cycle 546,773), which the twelve runs of sign-off's list all pass; the fault check passes
+   * - ``signoff-clean-6``
+     - ``make signoff`` in a fresh clone of ``8a4b3d4`` (the grid ECO stage and the own deck) on a build made from an empty folder at the same flow inputs, whose top had been stopped in its ECO stage; the top ran again from that stage
+     - tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-5``, no marker of the own deck; the top in its hold stage when the record was written, so no top check or sign-off ran

@@ -73,7 +73,7 @@ It removes the vias and fill pieces of each such stack, and stops if any landing
 On the grid checkpoint it removed 60 pieces under 26 landings, in 2 minutes 11 seconds.
 Each core strap keeps its stacks on the other M8 straps of the strip.
 
-We put the fix on the routed database and not in the grid stage itself, so that every stage up to the slew stage keeps its inputs and the timing closed on them.
+The fix is on the routed database and not in the grid stage itself, so that every stage up to the slew stage keeps its inputs and the timing closed on them.
 A first version in the grid stage was run through the top's placement in the scratch build, whose global placement then stopped in its timing repair (RSZ-2008 on a buffer of its own).
 That build used the tile's timing views from its grid stage, so the stop may come from those views, and it was not followed up.
 
@@ -85,8 +85,37 @@ For M4 to M7 it marks every merged shape that is not a rectangle (a bend), and e
 A gap at a wire's end is found like one along its side.
 ``make deck-test`` draws small layouts and checks that the deck marks exactly the bends and gaps drawn, and nothing on clean shapes at exactly the spacing.
 
+Final layouts
+-------------
+
+The own deck was run on two final GDS files of the top at commit ``8a4b3d4``, built in scratch folders from the detailed-route checkpoint of run ``signoff-clean-6`` (the top's stages up to detailed routing at ``8a4b3d4``).
+One ran the fill and final stages straight after detailed routing, the other the grid ECO stage and then the same two stages, so the two differ only by the grid ECO stage; neither has the ECO, hold and slew stages, whose edits touch signal wires and cells only.
+Each deck run took about 2.3 minutes and 2.4 GB on the whole die (``klayout -b -r signoff/decks/metal.drc -rd input=final.gds -rd top_cell=fdtd_top``).
+
+.. list-table:: Own deck on the whole final GDS of the top
+   :header-rows: 1
+
+   * - Rule
+     - Without the grid ECO stage
+     - With it
+   * - M7.AUX.3
+     - 10, at x = 413.156, 423.956, 434.756, 445.556, 634.556, 645.356, 656.156, 666.956, 677.756 and 688.556 um, each a tile strap's end at y = 305.72 um with the 10 nm step of a stack's fill
+     - 0
+   * - M7.S.1
+     - 2, gaps of 20 nm at x = 402.336 um and 4 nm at x = 699.388 um, y = 305.66 to 305.72 um
+     - 0
+   * - M4 to M6, both rules
+     - 0
+     - 0
+
+The grid ECO stage on that checkpoint removed 60 vias and fill pieces under 26 crowded M7 landings and left none, the same count as on the grid checkpoint.
+On the layout with the stage, sign-off's ``lvs`` check (``signoff run signoff/fdtd_top.toml --only lvs,ir``) passed, 7 of 7 items, in 1,066 s: every strap of the grid is still joined to its net with the stacks removed.
+In the same run its ``ir`` check passed, 2 of 2 items, in 3,038 s: drop 1.21% on VDD (8.47 mV at the trace queue's memory) and 0.84% on VSS (5.90 mV), against 2%.
+That layout lacks the ECO, hold and slew stages' cells, so these drop figures are not the final design's.
+
 Not checked
 -----------
 
-The routed top of this commit had not reached its final database when this record was written, so neither the own deck nor sign-off's drc has run on a final GDS with the grid ECO stage.
+The final layout of ``8a4b3d4`` with the ECO, hold and slew stages (run ``signoff-clean-6``) had not reached its final database when this was written, so neither the own deck nor sign-off has run on the top's own final GDS with the grid ECO stage.
+The layouts above had only the ``lvs`` and ``ir`` checks of sign-off, not its ``drc``.
 The kit's deck has not been run on the whole die for its other rules, and sign-off's drc still reads a sample of windows for them.
