@@ -108,7 +108,9 @@ Each deck run took about 2.3 minutes and 2.4 GB on the whole die (``klayout -b -
      - 0
      - 0
 
-The grid ECO stage on that checkpoint removed 60 vias and fill pieces under 26 crowded M7 landings and left none, the same count as on the grid checkpoint.
+The same was then done on the top's final GDS of run ``signoff-clean-6``, which has the ECO, hold and slew stages and then the grid ECO stage, and on a final GDS built from that run's slew checkpoint through the fill and final stages alone: the own deck found no marker on the first and the same 10 bends and 2 gaps on the second, in 124 s each.
+
+The grid ECO stage on the detailed-route checkpoint removed 60 vias and fill pieces under 26 crowded M7 landings and left none, the same count as on the grid checkpoint.
 On the layout with the stage, sign-off's ``lvs`` check (``signoff run signoff/fdtd_top.toml --only lvs,ir``) passed, 7 of 7 items, in 1,066 s: every strap of the grid is still joined to its net with the stacks removed.
 In the same run its ``ir`` check passed, 2 of 2 items, in 3,038 s: drop 1.21% on VDD (8.47 mV at the trace queue's memory) and 0.84% on VSS (5.90 mV), against 2%.
 That layout lacks the ECO, hold and slew stages' cells, so these drop figures are not the final design's.
@@ -116,6 +118,5 @@ That layout lacks the ECO, hold and slew stages' cells, so these drop figures ar
 Not checked
 -----------
 
-The final layout of ``8a4b3d4`` with the ECO, hold and slew stages (run ``signoff-clean-6``) had not reached its final database when this was written, so neither the own deck nor sign-off has run on the top's own final GDS with the grid ECO stage.
-The layouts above had only the ``lvs`` and ``ir`` checks of sign-off, not its ``drc``.
+Sign-off has not run on the top's final layout of run ``signoff-clean-6``, so its drc, with the kit's deck and the own deck, has not run on any top layout with the grid ECO stage, and its drop check has run only on the scratch layout from the detailed route.
 The kit's deck has not been run on the whole die for its other rules, and sign-off's drc still reads a sample of windows for them.
