@@ -103,6 +103,10 @@ The own deck was run on the whole final GDS of this run (``klayout -b -r signoff
 
 Record ``top-grid-m7`` gives the places in full.
 
+``make pictures`` drew the top's picture in ``doc/images/fdtd_top_routed.png`` from this run's final database (20:25 UTC); the tile's picture came out unchanged.
+
+.. image:: ../doc/images/fdtd_top_routed.png
+
 Not run
 -------
 
