@@ -343,4 +343,4 @@ Bench and sign-off runs:
      - the run passes on the committed RTL and fails on the change (watchdog at cycle 546,773), which the twelve runs of sign-off's list all pass; the fault check passes
    * - ``signoff-clean-6``
      - ``make signoff`` in a fresh clone of ``8a4b3d4`` (the grid ECO stage and the own deck) on a build made from an empty folder at the same flow inputs, whose top had been stopped in its ECO stage; the top ran again from that stage
-     - tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-5``, no marker of the own deck; the top to its final database: slew stage setup +13.09 ps at SS and hold +2.09 ps at FF on its own extraction, grid ECO stage 60 pieces removed, own deck no marker on the whole final GDS (12 without the grid ECO stage), targets-top passes; the top's sign-off, other checks and flat check not run
+     - tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-5``, no marker of the own deck; the top to its final database: slew stage setup +13.09 ps at SS and hold +2.09 ps at FF on its own extraction, grid ECO stage 60 pieces removed, own deck no marker on the whole final GDS (12 without the grid ECO stage), sign-off's lvs alone, targets-top, fdtd_top-check and scan-check-top pass; the top's full sign-off, hand-off views and flat check not run

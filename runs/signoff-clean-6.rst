@@ -9,7 +9,7 @@ The tile's checks and its sign-off ran beside the top's ECO stage.
 
 The hold stage's ``make`` was ended during the stage by a ``pkill -f "make fdtd_top-final"`` meant for a scratch build's make; its OpenROAD run was not stopped, and ended at 20:01 UTC with its checkpoint written and the after-routing extraction report of its last step printed in full.
 Its time record, which the stage rule writes when the stage's command returns, was then written from the process's start and end times (9,324 s), and ``make fdtd_top-final`` was run in the clone from 20:10 UTC, which made the top from its slew stage on.
-The top reached its final database at 20:20 UTC; its sign-off, its project checks but ``targets-top``, and the flat check were not run before this record landed.
+The top reached its final database at 20:20 UTC; its full sign-off, its hand-off views and the flat check were not run before this record landed; sign-off's ``lvs`` alone, ``targets-top``, ``fdtd_top-check`` and ``scan-check-top`` were.
 
 Stage times
 -----------
@@ -65,6 +65,14 @@ Stage times
      - own deck on the whole final GDS
      - 124 s
      - no marker; 12 on the same layout without the grid ECO stage (below)
+   * - top
+     - ``signoff run signoff/fdtd_top.toml --only lvs --out build/signoff/top_lvs_6 -j 4``
+     - 965 s, to 20:39 UTC
+     - ``PASS  lvs          7 of 7 items passed, 965 s`` (``SIGNOFF PARTIAL``, every other check not run): the grid without the removed stacks traces to its nets
+   * - top
+     - ``make fdtd_top-check``, ``make scan-check-top`` (with the final databases, as ``make signoff`` gives them)
+     - 142 s, 703 s, to 20:41 UTC
+     - both pass: ``SCAN CHECK PASS: fdtd_top, 8 chains of 8099, 7903, 7558, 7549, 7548, 7585, 7701, 7903 flops``
 
 The tile's sign-off
 -------------------
@@ -110,6 +118,5 @@ Record ``top-grid-m7`` gives the places in full.
 Not run
 -------
 
-On the top's final layout of this run: ``signoff run signoff/fdtd_top.toml --record`` (so sign-off's drc with the kit's deck and the own deck, its LVS, drop, timing and every other check), ``fdtd_top-check``, ``scan-check-top``, both levels' hand-off views and ``flat-checks``.
-Sign-off's ``lvs`` alone (``signoff run signoff/fdtd_top.toml --only lvs``) was started on the final layout at 20:23 UTC and had not ended when this record landed.
+On the top's final layout of this run: ``signoff run signoff/fdtd_top.toml --record`` (so sign-off's drc with the kit's deck and the own deck, its drop, timing and every other check but ``lvs``), both levels' hand-off views and ``flat-checks``.
 Sign-off's ``lvs`` and ``ir`` passed on a scratch final GDS built from this run's detailed route with the grid ECO stage (record ``top-grid-m7``).

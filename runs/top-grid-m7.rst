@@ -118,5 +118,5 @@ That layout lacks the ECO, hold and slew stages' cells, so these drop figures ar
 Not checked
 -----------
 
-Sign-off has not run on the top's final layout of run ``signoff-clean-6``, so its drc, with the kit's deck and the own deck, has not run on any top layout with the grid ECO stage, and its drop check has run only on the scratch layout from the detailed route.
+Of sign-off's checks only ``lvs`` has run on the top's final layout of run ``signoff-clean-6`` (7 of 7 passed), so its drc, with the kit's deck and the own deck, has not run on any top layout with the grid ECO stage, and its drop check has run only on the scratch layout from the detailed route.
 The kit's deck has not been run on the whole die for its other rules, and sign-off's drc still reads a sample of windows for them.

@@ -11,7 +11,7 @@ The tile gives SIGNOFF PASS at it (run `signoff-clean-6`, `make signoff` at comm
 The top's last SIGNOFF PASS, on run `signoff-clean-5` (commit `d3a79b2`), is on a layout whose grid, as that flow builds it, breaks two of the kit's M7 rules at the tiles' north edge, 10 bends and 2 gaps of 4 and 20 nm, which sign-off's drc did not read: on a die of this size it runs the kit's deck on a sample of the 10 um windows (468 of 2,336 on that run). So that pass does not stand (record `top-grid-m7`).
 A grid ECO stage now removes the stacks that make those shapes, and sign-off's drc runs the project's own deck of M4 to M7 bends and spacing across the tracks on the whole die at both levels.
 On the top's final GDS of run `signoff-clean-6` (`make signoff` at `8a4b3d4`) the own deck finds no marker, and on the same layout built without the grid ECO stage it finds the 10 bends and 2 gaps; sign-off's LVS and drop checks pass on a layout with the stage built from that run's detailed route (records `signoff-clean-6`, `top-grid-m7`).
-That run's top reached its final database, where `make targets-top` passes, but its sign-off, the top's other project checks and the flat check have not run on it, so the top has no sign-off at the present commit.
+That run's top reached its final database, where sign-off's `lvs` alone, `make targets-top`, `make fdtd_top-check` and `make scan-check-top` pass, but its full sign-off (drc, drop, timing and the rest), its hand-off views and the flat check have not run on it, so the top has no sign-off at the present commit.
 The figures below are those of run `signoff-clean-5` for the top and of run `signoff-clean-6` for the tile:
 
 * `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps in both modes and no marker of the own deck on the whole tile; every project check of the tile passes (run `signoff-clean-6`, the figures of run `signoff-clean-5`).
@@ -44,7 +44,7 @@ Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan 
 | Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-5 |
 | Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-5 (`fdtd_top-check`) |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.24% on VDD (8.71 mV at the trace queue's memory) and 0.99% on VSS, at 119 bumps and 386.4 mW | signoff-clean-5 |
-| DRC, LVS, routing | no error | **not met at the top on run `signoff-clean-5`: its grid has 10 M7 bends and 2 M7 gaps under 32 nm over the whole die**, outside the windows that sign-off read (468 of 2,336), where it found no routing or DRC marker, no short or open and no shape missing from the GDS; tile at the present commit: no marker of the own deck or in the kit's windows, LVS and routing clean; top at the present commit: own deck on the whole final GDS no marker (12 on the same layout without the grid ECO stage), LVS clean on a layout with the stage built from the detailed route; sign-off's drc and LVS have not run on the top's final layout | signoff-clean-5, signoff-clean-6, top-grid-m7 |
+| DRC, LVS, routing | no error | **not met at the top on run `signoff-clean-5`: its grid has 10 M7 bends and 2 M7 gaps under 32 nm over the whole die**, outside the windows that sign-off read (468 of 2,336), where it found no routing or DRC marker, no short or open and no shape missing from the GDS; tile at the present commit: no marker of the own deck or in the kit's windows, LVS and routing clean; top at the present commit: own deck on the whole final GDS no marker (12 on the same layout without the grid ECO stage), sign-off's LVS clean on the final layout; sign-off's drc has not run on it | signoff-clean-5, signoff-clean-6, top-grid-m7 |
 | Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF; top 284.0 ps at SS (`_79591_/B`) and 18.8 fF, after the slew stage's swaps (one LVT swap for slew, `_50059_` at 308.2 ps before it) | signoff-clean-5 |
 | Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 22.9 ps at SS; each tile's registers spread over 38.2 ps; the top's registers within 47 ps of their mean (latest +40.4 ps at SS, +43.0 ps at FF); **the earliest memory clock pin 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps** | signoff-clean-5 (flat check missed) |
 | Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 35 ps | signoff-clean-5 |
@@ -120,7 +120,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-* The top is not signed off at the present commit. Run `signoff-clean-6` (`make signoff` at `8a4b3d4`) made the top's final database, where the own deck finds no marker and `make targets-top` passes, but sign-off's drc with the kit's deck and the own deck, its LVS and drop checks, the top's other project checks and the flat check have not run on it. LVS and drop have run only on a final GDS built from that run's detailed route with the grid ECO stage, which lacks the ECO, hold and slew stages (record `top-grid-m7`).
+* The top is not signed off at the present commit. Run `signoff-clean-6` (`make signoff` at `8a4b3d4`) made the top's final database, where the own deck finds no marker and sign-off's `lvs` alone, `make targets-top`, `make fdtd_top-check` and `make scan-check-top` pass, but sign-off's drc with the kit's deck and the own deck, its drop and timing checks, the hand-off views and the flat check have not run on it. Drop has run only on a final GDS built from that run's detailed route with the grid ECO stage, which lacks the ECO, hold and slew stages (1.21% on VDD, record `top-grid-m7`).
 * The flat check's memory lead: on run `signoff-clean-5` the earliest memory clock pin was 127.8 ps ahead of the top's register mean at SS, 5.8 ps beyond the block plan's bound of 122 ps, because the ECO stage's clock trim moved two taps with memories below them. From `ef1bb6e` the trim holds each memory to its lead as well. On run `top-memory-lead` (commit `e49b03f`, the top again from its ECO stage on that run's build) the flat check's figures read the earliest memory 106.3 ps ahead at SS, every memory and register within its limit at SS and FF, setup +14.9 ps and hold +1.8 ps at FF; the top's sign-off of that run was still running when this was written, so the row stays in `signoff/pending` until a whole `make signoff` at the present commit ends with the flat check passed.
 * The flat hold margin at FF is 2.3 ps on run `signoff-clean-5` and 1.8 ps on run `top-memory-lead`, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off read 3.4 ps at FF on `signoff-clean-5` (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
