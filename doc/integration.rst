@@ -46,8 +46,8 @@ Clock and reset
 
 ``clk`` is the only clock.
 Port budgets count from the mean clock arrival at the top's registers, so the bridge's clock must arrive at its own registers with the same insertion delay as the block's tree.
-On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 539.7 ps at SS, 408.2 ps at TT and 333.6 ps at FF (run ``signoff-clean-5``).
-The port registers lie within 22.9 ps of that mean at SS, 18.6 ps at TT and 15.6 ps at FF.
+On the routed top, extracted by sign-off, the mean insertion delay from ``clk`` to the top's registers is 539.8 ps at SS, 408.4 ps at TT and 333.8 ps at FF (run ``signoff-clean-7``).
+The port registers lie within 22.7 ps of that mean at SS, 19.0 ps at TT and 16.4 ps at FF.
 
 ``rst_n`` is synchronous and active low, and must be low at 32 consecutive rising edges.
 It is pipelined inside the block: ingest, the configuration decoder and slot 0 see it two cycles after the pin, slot ``k`` after ``2k + 2`` cycles, and the trace queue and egress after 18.
@@ -58,10 +58,10 @@ Test
 ====
 
 ``scan_en`` high shifts eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz (10 ns), the ``shift`` mode of the constraints.
-Chain ``k`` runs from ``scan_in[k]`` through tile ``k``'s chain of 5,748 flops, then through the top's flops of slot ``k`` (1,800 to 2,351), to ``scan_out[k]``; the eight chains are 7,548 to 8,099 flops long (run ``signoff-clean-5``, the top's stitch stage).
+Chain ``k`` runs from ``scan_in[k]`` through tile ``k``'s chain of 5,748 flops, then through the top's flops of slot ``k`` (1,800 to 2,351), to ``scan_out[k]``; the eight chains are 7,548 to 8,099 flops long (run ``signoff-clean-7``, ``make scan-check-top`` on the final netlists).
 ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain of odd length (chains 0, 1, 3, 5, 6 and 7) delivers its input inverted.
 
-.. list-table:: Chain lengths (run ``signoff-clean-5``)
+.. list-table:: Chain lengths (run ``signoff-clean-7``)
    :header-rows: 1
 
    * - Chain
@@ -100,9 +100,9 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, on its M9 straps.
 The chip feeds them at bump sites over the straps.
 The block's share of the 3% static drop per rail is 2% at the top and 1% inside each tile.
 
-Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.4 mW, about 550 mA on each rail at 0.7 V (run ``signoff-clean-5``).
+Sign-off's power figure for the routed top, on the bench's workload at TT, is 386.5 mW, about 550 mA on each rail at 0.7 V (run ``signoff-clean-7``).
 It counts each tile from the tile's own sign-off run (20.08 mW a tile) and the memories at 3 mW for each 256x256, 2 mW for each 256x128 and 0.8 mW for the trace queue, since their views carry no power.
-Sign-off's static drop, with one source at each bump site below, is 1.24% on VDD (8.71 mV at the trace queue's memory) and 0.99% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (run ``signoff-clean-5``).
+Sign-off's static drop, with one source at each bump site below, is 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.99% on VSS at the top, and 0.35% on VDD and 0.36% on VSS inside the tile (run ``signoff-clean-7``).
 ``make fdtd_top-drop`` draws the map of the top's drop from the same bump points; the final top's map is in ``runs/images/``.
 
 The top's drop is checked with the bump sites below, measured from the lower left corner of the die.
@@ -156,14 +156,16 @@ The flat check across both levels is the one that counts for the paths across th
 Known limits
 ============
 
-Both levels give SIGNOFF PASS in run ``signoff-clean-5`` (``make signoff`` at commit ``d3a79b2`` on the clean build of ``2c4d77e``), and the project's flat check misses on one figure, which stands in ``signoff/pending``.
-Release 1.1 is commit ``2b8e090``, the present design, on which ``signoff run --release`` gives SIGNOFF PASS at both levels (record ``release-1.1``); release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
+Both levels give SIGNOFF PASS in run ``signoff-clean-7`` (``make signoff`` at commit ``8b95250`` on the build of run ``signoff-clean-6``, made at ``8a4b3d4`` with the same flow inputs), and every project check passes, the flat check across both levels too; ``signoff/pending`` is empty.
+Release 1.1 is commit ``2b8e090`` (record ``release-1.1``), on which ``signoff run --release`` gives SIGNOFF PASS at both levels, but whose top has the grid's M7 faults below; no release holds the present layout yet. Release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
 
-* In the flat check of run ``signoff-clean-5``, the earliest of the 34 memory clock pins arrives 127.8 ps ahead of the top's register mean at SS, against the block plan's bound of 122 ps (its 75 ps lead plus the 47 ps window); at FF the memories lie within the bound. The present commit's ECO stage holds the memories to their lead, and on run ``top-memory-lead`` the earliest leads by 106.3 ps at SS; that run's top sign-off had not ended when this was written. Setup and hold across both levels pass, with the memories' early clock counted. The top's registers lie within 47 ps of their mean at both corners.
-* Flat hold across the tile's edge has 2.3 ps of margin at FF, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off reads 3.4 ps at FF on its worst hold path, inside slot 0's feeder.
+* The top of release 1.1 and of the runs before ``signoff-clean-6`` has a supply grid that breaks two of the kit's M7 rules at the tiles' north edge: 10 places where an M7 fill piece of a grid stack sticks out of a tile strap's end (M7 may not bend) and 2 gaps of 4 and 20 nm beside one (M7 shapes 32 nm apart across the tracks). The flow's grid ECO stage removes those stacks, and the present layout has none (runs ``top-grid-m7``, ``signoff-clean-7``).
+* Sign-off's drc runs the kit's deck on a sample of the 10 um windows (the top's 468 of 2,336); the own deck of M4 to M7 bends and spacing across the tracks runs on the whole die. The kit's deck has not run on the top's whole die.
+* The memories' clock lead is within the block plan's bound: in the flat check of run ``signoff-clean-7`` the earliest of the 34 memory clock pins arrives 105.6 ps ahead of the top's register mean at SS, against 122 ps (the 75 ps lead plus the 47 ps window). The top's registers lie within 47 ps of their mean at both corners.
+* Flat hold across the tile's edge has 0.7 ps of margin at FF, on a path from tile 0's trace FIFO into slot 0's merge buffer; the top's own sign-off reads 2.1 ps at FF on its worst hold path, inside slot 1's feeder (run ``signoff-clean-7``).
 
 * The top's constants hang on two tie cells: one TIELO drives 520 pins across the die (every tile's ``cfg_addr[6]`` and the old-word memories' upper ``wd_in`` bits) and one TIEHI drives 64. These static nets read slews of up to 9.6 ns at SS at the far pins, which no slew check of this block reports (record ``checks-bad-inputs``); a chip flow that checks input slew on the memories' pins will list them.
-* After routing, the slew stage gave one cell near its slew limit (``_50059_``) and six cells on setup paths a faster flavour, and two wire buffers and two registers a slower one for hold at FF, so the top's worst signal slew is 284.0 ps at SS against 320 ps (run ``signoff-clean-5``).
+* After routing, the slew stage gave one cell near its slew limit (``_50059_``) and six cells on setup paths a faster flavour, and one register a slower one for hold at FF (run ``signoff-clean-6``), so the top's worst signal slew is 302.0 ps at SS against 320 ps (run ``signoff-clean-7``).
 * The memories have a typical timing view only, timed with 10% derates at every corner, so every figure on a memory path, and every arc of the top's Liberty through a memory, is an estimate.
 * An input pause or an ``out_ready`` drop of ``L`` cycles inside a frame delays the frame by at most ``L`` cycles (run ``bench-rates``, single stalls of up to 48 cycles).
 * Receivers can cost a frame cycles, depending on how many there are and where they lie; the block plan, section Trace records, gives the placements at which rows keep ``W / 2`` cycles and what runs of receivers cost.

@@ -344,3 +344,6 @@ Bench and sign-off runs:
    * - ``signoff-clean-6``
      - ``make signoff`` in a fresh clone of ``8a4b3d4`` (the grid ECO stage and the own deck) on a build made from an empty folder at the same flow inputs, whose top had been stopped in its ECO stage; the top ran again from that stage
      - tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-5``, no marker of the own deck; the top to its final database: slew stage setup +13.09 ps at SS and hold +2.09 ps at FF on its own extraction, grid ECO stage 60 pieces removed, own deck no marker on the whole final GDS (12 without the grid ECO stage), sign-off's lvs alone, targets-top, fdtd_top-check and scan-check-top pass; the top's full sign-off, hand-off views and flat check not run
+   * - ``signoff-clean-7``
+     - ``make signoff`` at ``8b95250`` in a clone with a clean tree on the build of run ``signoff-clean-6``, whose flow inputs are those of ``8b95250``; every stage current, nothing made again
+     - ``MAKE SIGNOFF PASSED``; tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-6``; top SIGNOFF PASS (30 checks): setup +11.3 ps at SS, hold +2.1 ps at FF, port skew 22.7 ps, slew 302.0 ps, drop 1.25%/0.99%, 386.5 mW, routing and LVS clean, DRC with no marker of the own deck on the whole die and none outside the stock classes in the kit's 468 windows; flat check passes, setup +13.0 ps and hold +0.7 ps, earliest memory 105.6 ps ahead at SS against 122; handoff-check 3,220 arcs within 10 ps

@@ -120,3 +120,5 @@ Not run
 
 On the top's final layout of this run: ``signoff run signoff/fdtd_top.toml --record`` (so sign-off's drc with the kit's deck and the own deck, its drop, timing and every other check but ``lvs``), both levels' hand-off views and ``flat-checks``.
 Sign-off's ``lvs`` and ``ir`` passed on a scratch final GDS built from this run's detailed route with the grid ECO stage (record ``top-grid-m7``).
+
+Run ``signoff-clean-7`` then ran ``make signoff`` on this build, with every stage current, and so ran all of these: both levels give SIGNOFF PASS and every project check passes.

@@ -115,8 +115,29 @@ On the layout with the stage, sign-off's ``lvs`` check (``signoff run signoff/fd
 In the same run its ``ir`` check passed, 2 of 2 items, in 3,038 s: drop 1.21% on VDD (8.47 mV at the trace queue's memory) and 0.84% on VSS (5.90 mV), against 2%.
 That layout lacks the ECO, hold and slew stages' cells, so these drop figures are not the final design's.
 
+Sign-off on the final layout
+----------------------------
+
+Run ``signoff-clean-7`` (``make signoff`` at ``8b95250`` on the build of run ``signoff-clean-6``) ran sign-off's whole top check on the final layout with the grid ECO stage: SIGNOFF PASS, 30 checks.
+Its drc ran the own deck on the whole final GDS (no marker in any of the eight rules) and the kit's deck on 468 of 2,336 windows (no marker outside the stock classes); its ``lvs`` passed 7 of 7 and its ``ir`` 2 of 2, with 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.99% on VSS against 2%.
+
+.. list-table:: Own deck on the top's final GDS of the build of runs ``signoff-clean-6`` and ``signoff-clean-7``
+   :header-rows: 1
+
+   * - Rule
+     - Without the grid ECO stage (by hand, run ``signoff-clean-6``)
+     - With it (sign-off's drc, run ``signoff-clean-7``)
+   * - M7.AUX.3
+     - 10
+     - 0
+   * - M7.S.1
+     - 2
+     - 0
+   * - M4 to M6, both rules
+     - 0
+     - 0
+
 Not checked
 -----------
 
-Of sign-off's checks only ``lvs`` has run on the top's final layout of run ``signoff-clean-6`` (7 of 7 passed), so its drc, with the kit's deck and the own deck, has not run on any top layout with the grid ECO stage, and its drop check has run only on the scratch layout from the detailed route.
 The kit's deck has not been run on the whole die for its other rules, and sign-off's drc still reads a sample of windows for them.

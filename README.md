@@ -6,50 +6,44 @@ It is built in ASAP7 for 1.0625 GHz (941 ps) at SS 0.63 V 100 C with 5% OCV.
 
 ![Routed top level: eight tiles under the north strip, each with its four line-buffer memories below it, and the top's wires crossing the tiles on M6 and M7](doc/images/fdtd_top_routed.png)
 
-The design is not signed off at the present commit.
-The tile gives SIGNOFF PASS at it (run `signoff-clean-6`, `make signoff` at commit `8a4b3d4`, whose flow and sign-off inputs are the present commit's).
-The top's last SIGNOFF PASS, on run `signoff-clean-5` (commit `d3a79b2`), is on a layout whose grid, as that flow builds it, breaks two of the kit's M7 rules at the tiles' north edge, 10 bends and 2 gaps of 4 and 20 nm, which sign-off's drc did not read: on a die of this size it runs the kit's deck on a sample of the 10 um windows (468 of 2,336 on that run). So that pass does not stand (record `top-grid-m7`).
-A grid ECO stage now removes the stacks that make those shapes, and sign-off's drc runs the project's own deck of M4 to M7 bends and spacing across the tracks on the whole die at both levels.
-On the top's final GDS of run `signoff-clean-6` (`make signoff` at `8a4b3d4`) the own deck finds no marker, and on the same layout built without the grid ECO stage it finds the 10 bends and 2 gaps; sign-off's LVS and drop checks pass on a layout with the stage built from that run's detailed route (records `signoff-clean-6`, `top-grid-m7`).
-That run's top reached its final database, where sign-off's `lvs` alone, `make targets-top`, `make fdtd_top-check` and `make scan-check-top` pass, but its full sign-off (drc, drop, timing and the rest), its hand-off views and the flat check have not run on it, so the top has no sign-off at the present commit.
-The figures below are those of run `signoff-clean-5` for the top and of run `signoff-clean-6` for the tile:
+Both levels give SIGNOFF PASS at the present commit's flow inputs, and every project check passes: run `signoff-clean-7`, `make signoff` at commit `8b95250`, ended with `MAKE SIGNOFF PASSED` on the build of run `signoff-clean-6`, whose checkpoints were all made at commit `8a4b3d4` with the same flow inputs (the top from an empty folder, its ECO stage run again after a stop; records `signoff-clean-6`, `signoff-clean-7`).
 
-* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps in both modes and no marker of the own deck on the whole tile; every project check of the tile passes (run `signoff-clean-6`, the figures of run `signoff-clean-5`).
-* `fdtd_top` on run `signoff-clean-5`: `signoff run signoff/fdtd_top.toml --record` gave SIGNOFF PASS (29 checks): setup +14.4 ps at SS, hold at every corner (+3.4 ps at FF) in both modes, with every gated register timed in shift, signal slew 284.0 ps at SS against 320, clock slew, port skew (22.9 ps against 47.05), drop, cell count, outline, routing, DRC in the windows read and LVS.
-* `make flat-checks` on run `signoff-clean-5` passes setup (+14.7 ps at SS) and hold (+2.3 ps at FF) in both modes, and the top's registers lie within 47 ps of their mean; it fails on the memories' lead: the earliest memory clock pin is 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps. It stands in `signoff/pending`.
-* Every other project check of the top passes on run `signoff-clean-5`: floorplan and supply, targets, scan shift through all eight chains and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
+* `fdtd_tile`: `signoff run signoff/fdtd_tile.toml --record` gives SIGNOFF PASS (27 checks), with setup +14.9 ps and hold +8.8 ps in both modes, and no marker of the own deck on the whole tile.
+* `fdtd_top`: `signoff run signoff/fdtd_top.toml --record` gives SIGNOFF PASS (30 checks): setup +11.3 ps at SS, hold at every corner (+2.1 ps at FF) in both modes, with every gated register timed in shift, signal slew 302.0 ps at SS against 320, clock slew, port skew (22.7 ps against 47.05), drop (1.25%), cell count, outline, routing, LVS and DRC: the own deck finds no marker on the whole die, and the kit's deck none outside the stock classes in the windows that it reads (468 of 2,336).
+* `make flat-checks` passes: setup +13.0 ps at SS and hold +0.7 ps at FF in both modes, the top's registers within 47 ps of their mean, and the earliest memory clock pin 105.6 ps ahead of that mean at SS, within the plan's 122 ps.
+* Every other project check passes: floorplan and supply, targets, scan shift through every chain and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
-The present commit also holds the memories' clock lead in the top's ECO stage (record `top-memory-lead`).
-Release 1.1 is commit `2b8e090` (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), and `make handoff-check` passes; its top's GDS has the grid's 10 M7 bends and 2 M7 gaps above, so release 1.1's top breaks the kit's rules. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
-A clean `make signoff` takes about six and a half hours on this machine when nothing else runs (run `signoff-clean-5`: the tile 54 minutes, the top's flow about 3.8 hours with the ECO, hold and slew stages, its checks 20 minutes and its sign-off 69 minutes).
+The top of earlier runs, run `signoff-clean-5` (commit `d3a79b2`) and release 1.1 among them, has a grid that breaks two of the kit's M7 rules at the tiles' north edge, 10 bends and 2 gaps of 4 and 20 nm, which sign-off's drc did not read, since on a die of this size it runs the kit's deck on a sample of the 10 um windows. The grid ECO stage now removes the stacks that make those shapes, and sign-off's drc runs the project's own deck of M4 to M7 bends and spacing across the tracks on the whole die at both levels: on the top's final GDS of run `signoff-clean-7` it finds no marker, and on the same layout built without the grid ECO stage the 10 bends and 2 gaps (records `top-grid-m7`, `signoff-clean-6`).
+Release 1.1 is commit `2b8e090` (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), and `make handoff-check` passes; its top's GDS has the grid's 10 M7 bends and 2 M7 gaps above, so release 1.1's top breaks the kit's rules, and no release holds the present layout yet. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
+A clean `make signoff` took about thirteen hours on this machine on runs `signoff-clean-6` and `signoff-clean-7`: the tile's flow 95 minutes; the top's flow about 8.7 hours, with its detailed route 2.2 hours and its ECO and hold stages 2.4 and 2.6 hours, beside scratch builds; then the checks of both levels 2 hours 53 minutes, of which the top's sign-off 2 hours 8 minutes.
 
 ## Targets and results
 
-Figures are from run `signoff-clean-5` (record `runs/signoff-clean-5.rst`): `make signoff` at commit `d3a79b2` on the clean build of `2c4d77e`, unless the last column names another run.
+Figures are from run `signoff-clean-7` (record `runs/signoff-clean-7.rst`): `make signoff` at commit `8b95250` on the build of run `signoff-clean-6`, made at `8a4b3d4`, unless the last column names another run.
 Timing is at SS with 5% derates and 28 ps uncertainty and hold at FF, with scan flops and clock gates, on layouts extracted by sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF, with every gated register timed in shift | signoff-clean-5, signoff-clean-6 |
-| Clock, top | 941 ps, hold at every corner | setup +14.4 ps at SS; hold +18.7 ps at SS, +13.4 ps at TT, +3.4 ps at FF, both modes, with every gated register timed in shift | signoff-clean-5 |
-| Flat timing across the hierarchy | met at SS and FF in both modes | setup +14.7 ps at SS, hold +2.3 ps at FF | signoff-clean-5 |
-| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-5 |
-| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-5 |
-| Top's own cells | 55,000 planned, 110,000 locked | 52,137 without buffers and ties | signoff-clean-5 |
-| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean-5 |
-| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean-5 |
+| Clock, tile | 941 ps at SS with OCV, hold at FF | setup +14.9 ps, hold +8.8 ps, both modes, SS, TT and FF, with every gated register timed in shift | signoff-clean-7 |
+| Clock, top | 941 ps, hold at every corner | setup +11.3 ps at SS; hold +19.3 ps at SS, +11.4 ps at TT, +2.1 ps at FF, both modes, with every gated register timed in shift | signoff-clean-7 |
+| Flat timing across the hierarchy | met at SS and FF in both modes | setup +13.0 ps at SS, hold +0.7 ps at FF | signoff-clean-7 |
+| Eight steps on a 1,024 x 1,024 slice | 535,000 cycles | 532,628 (512 a row, fill 8,340) | bench-row-cycles, signoff-clean-7 |
+| Tile cells | 27,000 planned, 54,000 locked | 34,423 synthesized | signoff-clean-7 |
+| Top's own cells | 55,000 planned, 110,000 locked | 52,137 without buffers and ties | signoff-clean-7 |
+| Tile outline | at most 9,900 um2 | 9,862.8 um2 | signoff-clean-7 |
+| Top outline | at most 230,000 um2, about 2.5:1 with the long side north | 229,336 um2, 725.98 x 315.90 um, 2.30:1 | signoff-clean-7 |
 | Tile utilization | 54% | 54.0% of synthesized cells with scan flops (tile-signoff-booth, the same netlist); 60.9% placed with the tree and repair buffers | tile-signoff-booth, signoff-clean |
-| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in `fdtd_top-check` | top-signoff-first, signoff-clean-5 |
-| SLVT share at each level | at most 32% | tile 17.9%, top 1.1% (765 of 69,981 cells) | signoff-clean-5 |
-| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-5 |
-| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-5 (`fdtd_top-check`) |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.36%; top 1.24% on VDD (8.71 mV at the trace queue's memory) and 0.99% on VSS, at 119 bumps and 386.4 mW | signoff-clean-5 |
-| DRC, LVS, routing | no error | **not met at the top on run `signoff-clean-5`: its grid has 10 M7 bends and 2 M7 gaps under 32 nm over the whole die**, outside the windows that sign-off read (468 of 2,336), where it found no routing or DRC marker, no short or open and no shape missing from the GDS; tile at the present commit: no marker of the own deck or in the kit's windows, LVS and routing clean; top at the present commit: own deck on the whole final GDS no marker (12 on the same layout without the grid ECO stage), sign-off's LVS clean on the final layout; sign-off's drc has not run on it | signoff-clean-5, signoff-clean-6, top-grid-m7 |
-| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 7.1 fF; top 284.0 ps at SS (`_79591_/B`) and 18.8 fF, after the slew stage's swaps (one LVT swap for slew, `_50059_` at 308.2 ps before it) | signoff-clean-5 |
-| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 22.9 ps at SS; each tile's registers spread over 38.2 ps; the top's registers within 47 ps of their mean (latest +40.4 ps at SS, +43.0 ps at FF); **the earliest memory clock pin 127.8 ps ahead of the top's mean at SS, against the plan's 122 ps** | signoff-clean-5 (flat check missed) |
-| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 35 ps | signoff-clean-5 |
-| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,548 to 8,099 flops, each with its tile, shift on the final netlists | signoff-clean-5 |
-| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-5 |
+| Channels between tiles | at most 12 um | 7.86 um (top-signoff-first); every channel within 12 um in `fdtd_top-check` | top-signoff-first, signoff-clean-7 |
+| SLVT share at each level | at most 32% | tile 17.9%, top 1.1% (765 of 69,921 cells) | signoff-clean-7 |
+| Register file and read muxes | at most 30% of tile cell area | 8.0% (456.8 of 5,693.1 um2) | signoff-clean-7 |
+| Ports on the north edge in the bridge's order | all | all 538 | signoff-clean-7 (`fdtd_top-check`) |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.35% on VDD and 0.36% on VSS; top 1.25% on VDD (8.72 mV at the trace queue's memory) and 0.99% on VSS, at 119 bumps and 386.5 mW | signoff-clean-7 |
+| DRC, LVS, routing | no error | no error at either level: the own deck finds no marker on the whole die of each level, and the kit's deck none outside the stock classes in the windows that sign-off reads (tile 36 of 117, top 468 of 2,336); no router marker, short or open, and no shape missing from the GDS. The top of run `signoff-clean-5` and release 1.1 has 10 M7 bends and 2 M7 gaps under 32 nm outside the windows read (record `top-grid-m7`) | signoff-clean-7, signoff-clean-6 |
+| Signal slew and load | at most 320 ps and 23.04 fF | tile 291.7 ps and 8.2 fF at FF; top 302.0 ps at SS (`_81505_/Y`) and 18.8 fF, after the slew stage's swaps (one LVT swap for slew, `_50059_` at 308.2 ps before it) | signoff-clean-7, signoff-clean-6 |
+| Clock skew and insertion | port registers within 47 ps of the mean; in the flat check every register of each level | port registers within 22.7 ps at SS; each tile's registers spread over 38.2 ps; the top's registers within 47 ps of their mean (latest +38.0 ps at SS, +41.0 ps at FF); the earliest memory clock pin 105.6 ps ahead of the top's mean at SS, against the plan's 122 ps | signoff-clean-7 |
+| Clock-pin slew | at most 60 ps at TT | tile 17.6 ps; top 34.5 ps | signoff-clean-7 |
+| Scan shift through every chain | all chains | tile's chain of 5,748 flops and the top's eight chains of 7,548 to 8,099 flops, each with its tile, shift on the final netlists | signoff-clean-7 |
+| Four-state reset | no control output unknown after reset | passes (`make reset-x-check`) | signoff-clean-7 |
 
 ## Layout
 
@@ -118,16 +112,16 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause; the list is empty at the present commit (run `signoff-clean-7`).
 
-* The top is not signed off at the present commit. Run `signoff-clean-6` (`make signoff` at `8a4b3d4`) made the top's final database, where the own deck finds no marker and sign-off's `lvs` alone, `make targets-top`, `make fdtd_top-check` and `make scan-check-top` pass, but sign-off's drc with the kit's deck and the own deck, its drop and timing checks, the hand-off views and the flat check have not run on it. Drop has run only on a final GDS built from that run's detailed route with the grid ECO stage, which lacks the ECO, hold and slew stages (1.21% on VDD, record `top-grid-m7`).
-* The flat check's memory lead: on run `signoff-clean-5` the earliest memory clock pin was 127.8 ps ahead of the top's register mean at SS, 5.8 ps beyond the block plan's bound of 122 ps, because the ECO stage's clock trim moved two taps with memories below them. From `ef1bb6e` the trim holds each memory to its lead as well. On run `top-memory-lead` (commit `e49b03f`, the top again from its ECO stage on that run's build) the flat check's figures read the earliest memory 106.3 ps ahead at SS, every memory and register within its limit at SS and FF, setup +14.9 ps and hold +1.8 ps at FF; the top's sign-off of that run was still running when this was written, so the row stays in `signoff/pending` until a whole `make signoff` at the present commit ends with the flat check passed.
-* The flat hold margin at FF is 2.3 ps on run `signoff-clean-5` and 1.8 ps on run `top-memory-lead`, on a path from tile 1's trace buffer into slot 1's merge buffer; the top's own sign-off read 3.4 ps at FF on `signoff-clean-5` (`g_slot[0].u_feeder.incoming[23]` into bank 0's `pair_p[23]`).
+* Sign-off's drc runs the kit's deck on a sample of each level's 10 um windows (on run `signoff-clean-7` the top's 468 of 2,336 and the tile's 36 of 117); outside them only the own deck's eight rules (M4 to M7 bends and spacing across the tracks) are checked on the whole die. The kit's deck has not run on the top's whole die, so a fault of another rule class outside the windows read would not be seen; the grid's M7 faults of earlier runs were found that way (record `top-grid-m7`).
+* The flat check's memory lead is met on run `signoff-clean-7` (the earliest memory 105.6 ps ahead of the top's mean at SS, against 122 ps), where run `signoff-clean-5` missed it by 5.8 ps (127.8 ps), before the ECO stage's trim held each memory to its lead (`ef1bb6e`, record `top-memory-lead`). Its row has left `signoff/pending`.
+* The flat hold margin at FF is 0.7 ps on run `signoff-clean-7`, from tile 0's trace FIFO (`u_ctrl.u_trace_fifo.entry[15]`) into slot 0's merge buffer, the smallest of the clean runs (2.3 ps on `signoff-clean-5`, 1.8 ps on `top-memory-lead`); the top's own sign-off reads 2.1 ps at FF (`g_slot[1].u_feeder.incoming[40]` into bank 0's `pair_p[40]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`). Run `signoff-clean-6` made the present commit's tile and top from an empty folder to their final databases, with the top stopped once in its ECO stage and run again from it; the top's sign-off of the present flow inputs has not run. The run of `cab1e22` from an empty folder was stopped by hand in its top's ECO stage, to free the cores for that run.
+* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`), and its top has the grid's M7 faults. The build of runs `signoff-clean-6` and `signoff-clean-7` was made from an empty folder at `8a4b3d4`, but its top was stopped once in its ECO stage and run again from it, and its hold stage's time record was written by hand after that stage's `make` had been ended while its OpenROAD run went on to its end (record `signoff-clean-6`); no run of these flow inputs has gone from an empty folder to the end without a stop. The run of `cab1e22` from an empty folder was stopped by hand in its top's ECO stage, to free the cores for that run.
 * The hold stage routes again the signal nets of every cell within 2 um of a new or resized cell (`e49b03f`), 11,246 nets on run `top-memory-lead`, after the router stopped on a pin without an access point (DRT-1231). The 2 um reach was not varied, and the stage's hold at FF on its own extraction ended at -7.65 ps on that run, which the slew stage mended (+2.89 ps).
-* The slew stage's hold swaps (`d3a79b2`) have acted on one database only, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
+* The slew stage's hold swaps (`d3a79b2`) have acted on two databases, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`) and of run `signoff-clean-6` (one); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
 * At the top, four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn. At the tile, five survive, above both bars (28 of 30 and 17 of 20 caught): 16 and 25 (the damping profile's row index and write address) and, in the control draw, a height write's restart, the trace FIFO's kept flags and the restart on a width or height write (93, 97 and 103 in `make signoff`'s draw; 93, 98 and 104 in the release run's draw, record `release-1.1`). No test has been written for them yet.
 * The flag that holds assertions off until the first reset is written out twice, in the trace buffer and in the feeder. A shared module would be an instance under a tool switch, which sign-off's design check allows only for assertions.
 * The abstract writers of the tile's views and of the top's hand-off share about ten lines (the supply-pin and cover steps), kept apart so that the signed-off tile's views stage is not changed.
