@@ -157,7 +157,7 @@ Known limits
 ============
 
 Both levels give SIGNOFF PASS in run ``signoff-clean-7`` (``make signoff`` at commit ``8b95250`` on the build of run ``signoff-clean-6``, made at ``8a4b3d4`` with the same flow inputs), and every project check passes, the flat check across both levels too; ``signoff/pending`` is empty.
-Release 1.1 is commit ``2b8e090`` (record ``release-1.1``), on which ``signoff run --release`` gives SIGNOFF PASS at both levels, but whose top has the grid's M7 faults below; no release holds the present layout yet. Release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
+Release 1.2 is commit ``87464ea`` (record ``release-1.2``), the present layout, on which ``signoff run --release`` gives SIGNOFF PASS at both levels. Release 1.1 (``2b8e090``) passed the same, but its top has the grid's M7 faults below. Release 1.0 (``d02bed0``) lacks its handling of the tiles' steps after a reset, the feeders' read rule and the shift constraints that time the registers behind clock gates.
 
 * The top of release 1.1 and of the runs before ``signoff-clean-6`` has a supply grid that breaks two of the kit's M7 rules at the tiles' north edge: 10 places where an M7 fill piece of a grid stack sticks out of a tile strap's end (M7 may not bend) and 2 gaps of 4 and 20 nm beside one (M7 shapes 32 nm apart across the tracks). The flow's grid ECO stage removes those stacks, and the present layout has none (runs ``top-grid-m7``, ``signoff-clean-7``).
 * Sign-off's drc runs the kit's deck on a sample of the 10 um windows (the top's 468 of 2,336); the own deck of M4 to M7 bends and spacing across the tracks runs on the whole die. The kit's deck has not run on the top's whole die.

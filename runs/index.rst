@@ -347,3 +347,6 @@ Bench and sign-off runs:
    * - ``signoff-clean-7``
      - ``make signoff`` at ``8b95250`` in a clone with a clean tree on the build of run ``signoff-clean-6``, whose flow inputs are those of ``8b95250``; every stage current, nothing made again
      - ``MAKE SIGNOFF PASSED``; tile SIGNOFF PASS (27 checks), the figures of ``signoff-clean-6``; top SIGNOFF PASS (30 checks): setup +11.3 ps at SS, hold +2.1 ps at FF, port skew 22.7 ps, slew 302.0 ps, drop 1.25%/0.99%, 386.5 mW, routing and LVS clean, DRC with no marker of the own deck on the whole die and none outside the stock classes in the kit's 468 windows; flat check passes, setup +13.0 ps and hold +0.7 ps, earliest memory 105.6 ps ahead at SS against 122; handoff-check 3,220 arcs within 10 ps
+   * - ``release-1.2``
+     - ``signoff run --release`` on both levels in a fresh clone of ``87464ea`` on the build of run ``signoff-clean-7``, whose flow inputs are those of ``87464ea``
+     - tile SIGNOFF PASS, 28 checks, 1,786 s; top SIGNOFF PASS, 31 checks, 8,346 s; release 1.2 is ``87464ea``

@@ -14,7 +14,7 @@ Both levels give SIGNOFF PASS at the present commit's flow inputs, and every pro
 * Every other project check passes: floorplan and supply, targets, scan shift through every chain and the hand-off views; `make handoff-check` passes (3,220 arcs within 10 ps).
 
 The top of earlier runs, run `signoff-clean-5` (commit `d3a79b2`) and release 1.1 among them, has a grid that breaks two of the kit's M7 rules at the tiles' north edge, 10 bends and 2 gaps of 4 and 20 nm, which sign-off's drc did not read, since on a die of this size it runs the kit's deck on a sample of the 10 um windows. The grid ECO stage now removes the stacks that make those shapes, and sign-off's drc runs the project's own deck of M4 to M7 bends and spacing across the tracks on the whole die at both levels: on the top's final GDS of run `signoff-clean-7` it finds no marker, and on the same layout built without the grid ECO stage the 10 bends and 2 gaps (records `top-grid-m7`, `signoff-clean-6`).
-Release 1.1 is commit `2b8e090` (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), and `make handoff-check` passes; its top's GDS has the grid's 10 M7 bends and 2 M7 gaps above, so release 1.1's top breaks the kit's rules, and no release holds the present layout yet. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
+Release 1.2 is commit `87464ea` (record `release-1.2`): on the build of run `signoff-clean-7`, whose flow inputs are those of `87464ea`, `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on the top (31 checks), and the hand-off views of that run pass `make handoff-check`. Release 1.1 is commit `2b8e090` (record `release-1.1`): on the build of run `signoff-clean-5`, whose flow inputs are those of `2b8e090`, `signoff run --release` gave SIGNOFF PASS on the tile (28 checks) and on the top (30 checks), and `make handoff-check` passes; its top's GDS has the grid's 10 M7 bends and 2 M7 gaps above, so release 1.1's top breaks the kit's rules. Releases are named by commit; the repository holds no tags. Release 1.0 is commit `d02bed0` (record `release-1.0`); in it a frame sent after a reset without configuration gives step 0 in every tile's records, a feeder can fall below one pair a cycle after a stall, and the shift constraints leave the registers behind clock gates untimed.
 A clean `make signoff` took about thirteen hours on this machine on runs `signoff-clean-6` and `signoff-clean-7`: the tile's flow 95 minutes; the top's flow about 8.7 hours, with its detailed route 2.2 hours and its ECO and hold stages 2.4 and 2.6 hours, beside scratch builds; then the checks of both levels 2 hours 53 minutes, of which the top's sign-off 2 hours 8 minutes.
 
 ## Targets and results
@@ -119,7 +119,7 @@ Every miss stands in `signoff/pending` with its figure and cause; the list is em
 * The flat hold margin at FF is 0.7 ps on run `signoff-clean-7`, from tile 0's trace FIFO (`u_ctrl.u_trace_fifo.entry[15]`) into slot 0's merge buffer, the smallest of the clean runs (2.3 ps on `signoff-clean-5`, 1.8 ps on `top-memory-lead`); the top's own sign-off reads 2.1 ps at FF (`g_slot[1].u_feeder.incoming[40]` into bank 0's `pair_p[40]`).
 * The tree stage of the second clean run (commit `0f83adf`) wrote a different database from the main build's, with the same hash over every input: the only difference in its log is `optimize_mirroring`'s count (`[INFO DPL-0020] Mirrored 25378 instances` against 25376). Every earlier stage of the top matched byte for byte, and so did the tile's databases but for its global route, whose difference its detailed route did not carry on. So the tool's mirroring step does not repeat exactly on this machine, and the stage-by-stage figures of run `top-hold-estimates` predicted the clean run's top without reproducing it (hold at FF +1.7 ps there, +5.7 ps in the clean run). The run of `d02bed0` from an empty folder (record `signoff-clean-3`) shows it again: its tree stage mirrored 25,376 instances, the main build's count, and so differs from the clean run of `0f83adf`'s; its tile's global and detailed routes differ from that run's too, while the tile's tree stage and its SS, TT and FF views are byte-identical.
 * The ECO stage writes its checkpoint before its extraction (the extraction drops the router's patches). The stop that ended the ECO stage of the run of `d02bed0` from an empty folder left that file newer than its stamp, so make would have taken it as done; it was moved aside by hand before that run was resumed (record `signoff-clean-3`). Since then the stage rule in `flow/flow.mk` runs a stage again when its checkpoint is newer than the stage's time record, which is written only when the stage ends (record `checks-bad-inputs`). The rule is not hashed into any stage's stamp, so no stage's inputs changed.
-* Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`), and its top has the grid's M7 faults. The build of runs `signoff-clean-6` and `signoff-clean-7` was made from an empty folder at `8a4b3d4`, but its top was stopped once in its ECO stage and run again from it, and its hold stage's time record was written by hand after that stage's `make` had been ended while its OpenROAD run went on to its end (record `signoff-clean-6`); no run of these flow inputs has gone from an empty folder to the end without a stop. The run of `cab1e22` from an empty folder was stopped by hand in its top's ECO stage, to free the cores for that run.
+* Release 1.2 (`87464ea`) rests on the build of runs `signoff-clean-6` and `signoff-clean-7`, whose limits this item gives below. Release 1.1 (`2b8e090`) rests on a build whose stages through the top's hold stage ran at `2c4d77e` and the rest at `d3a79b2`, with the same flow inputs (record `release-1.1`), and its top has the grid's M7 faults. The build of runs `signoff-clean-6` and `signoff-clean-7` was made from an empty folder at `8a4b3d4`, but its top was stopped once in its ECO stage and run again from it, and its hold stage's time record was written by hand after that stage's `make` had been ended while its OpenROAD run went on to its end (record `signoff-clean-6`); no run of these flow inputs has gone from an empty folder to the end without a stop. The run of `cab1e22` from an empty folder was stopped by hand in its top's ECO stage, to free the cores for that run.
 * The hold stage routes again the signal nets of every cell within 2 um of a new or resized cell (`e49b03f`), 11,246 nets on run `top-memory-lead`, after the router stopped on a pin without an access point (DRT-1231). The 2 um reach was not varied, and the stage's hold at FF on its own extraction ended at -7.65 ps on that run, which the slew stage mended (+2.89 ps).
 * The slew stage's hold swaps (`d3a79b2`) have acted on two databases, the hold stage's of run `signoff-clean-5` (four swaps to RVT, record `top-slew-hold-swaps`) and of run `signoff-clean-6` (one); the miss that they mended came from the hold stage's clock edit, whose new clock net the repair prices on placement estimates, and the hold stage itself is unchanged. A first version of the stage's setup guard, which read pins' `slack_max` property after each swap, left the timer reporting setup at SS as -1,498 ps where the same swaps read +14.97 ps otherwise; the cause is not found. The setup and hold swap loops of `flow/scripts/slew.tcl` share the same shape over about a dozen lines.
 * At the top, four mutants survive, above both bars (28 of 30 and 18 of 20 caught): 7 (a reset with a record in flight) changes nothing that the specification defines (`runs/mutants-first.rst`), and 21, 102 and 106 (101 and 105 before the RTL change of `cbe441e` renumbered them) left every port unchanged in 44 runs (`runs/mutants-survivors.rst`). Since that change the draw's mutant 16 falls on the slot's step write after a reset, which run `noconfig` catches, and the earlier survivor 16 (slot 2's done register during its reset) is no longer drawn. At the tile, five survive, above both bars (28 of 30 and 17 of 20 caught): 16 and 25 (the damping profile's row index and write address) and, in the control draw, a height write's restart, the trace FIFO's kept flags and the restart on a width or height write (93, 97 and 103 in `make signoff`'s draw; 93, 98 and 104 in the release run's draw, record `release-1.1`). No test has been written for them yet.
